@@ -1,0 +1,512 @@
+.. ----------------------------------------------------------------------
+.. specification.rst   Poteau-MEMC block specification
+.. ----------------------------------------------------------------------
+
+==================================
+Poteau-MEMC block specification
+==================================
+
+1 Design
+========
+
+Poteau-MEMC (``poteau_memc``) is the motion-extrapolation engine of the
+display controller. It estimates one motion vector for every 8x8 luma block
+of a rendered frame and renders the frame again, half a frame later, for the
+120 Hz panel. One instance serves both eyes at 2560x1440 and 60 Hz. The
+block is one flat hard macro, closed at 1.0625 GHz (941.18 ps) at the slow
+corner with hold also closed at the fast corner.
+
+The block runs on a fixed slot of 45 core cycles. In every slot the search
+takes one block from its first search-window read to its final vector, and
+the renderer delivers 64 output pixels in 32 cycles. Every datapath register
+and every SRAM clock advances on one global enable, so a stall outside shifts
+the schedule without changing it.
+
+The sizes used throughout are given in the table below.
+
+=====================  ==========================  ===================
+Quantity               Symbol                      Full-size value
+=====================  ==========================  ===================
+frame width, pixels    W = 8 * BW                  2560
+frame height, pixels   H = 8 * BH                  1440
+blocks per row         BW (width_blocks)           320
+block rows             BH (height_blocks)          180
+slot length            --                          45 cycles
+slots per frame pair   1 + 2*BW*BH + 1.5*BW        115,681
+=====================  ==========================  ===================
+
+BW must be a multiple of 4 from 32 to 320, and BH lies from 2 to 180. The
+frame geometry is a register setting, so the same netlist runs the small
+frames of the testbench.
+
+2 Function
+==========
+
+2.1 Vectors
+-----------
+
+A vector is kept in half-pel units as two signed 8-bit fields, ``vx`` in
+bits 7:0 and ``vy`` in bits 15:8. A vector v of block B names the position in
+the previous frame where B is found, so ``previous(p + v) ~ newest(p)``. A
+final vector has ``vx`` in [-32, +32] and ``vy`` in [-16, +16], which is
++-16 px by +-8 px.
+
+Block (b, s) covers pixels x in [8b, 8b+7] and y in [8s, 8s+7] of its eye.
+Blocks are searched in raster order, eye 0 first.
+
+2.2 Candidates
+--------------
+
+Eight candidates are scored per block in the order below. The first five do
+not depend on the left neighbour.
+
+=====  =====================  ============================================
+Index  Candidate              Source
+=====  =====================  ============================================
+0      zero                   constant (0, 0)
+1      temporal, below        candidate beat, bits 15:0
+2      temporal, right        candidate beat, bits 31:16
+3      spatial, upper right   final vector of block (min(b+1, BW-1), s-1);
+                              zero in block row 0
+4      update of 3            candidate 3 plus update U0
+5      spatial, left          final vector of block (b-1, s); zero for b = 0
+6      update of 5            candidate 5 plus update U1
+7      update of 5            candidate 5 plus update U2
+=====  =====================  ============================================
+
+Each half-pel source vector is first rounded to whole pixels, half away from
+zero: ``r(v) = sign(v) * ((|v| + 1) >> 1)``. An update is then added in whole
+pixels. The result is clamped, first to the search range and then to the
+frame::
+
+    cx = clamp(cx, max(-16, -8b), min(16, W - 8 - 8b))
+    cy = clamp(cy, max(-8,  -8s), min(8,  H - 8 - 8s))
+
+so every candidate block lies inside the frame. Updates come from the table
+below, indexed by the low four bits of an LFSR.
+
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+Index  (ux, uy)    Index  (ux, uy)    Index  (ux, uy)    Index  (ux, uy)
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+0      (+1, 0)     4      (+2, 0)     8      (+3, 0)     12     (+1, -1)
+1      (-1, 0)     5      (-2, 0)     9      (-3, 0)     13     (-1, +1)
+2      (0, +1)     6      (0, +2)     10     (+1, +1)    14     (+4, 0)
+3      (0, -1)     7      (0, -2)     11     (-1, -1)    15     (-4, 0)
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+
+The LFSR is 16 bits, Galois form with the feedback mask 0xB400::
+
+    next = (state >> 1) ^ (state[0] ? 16'hB400 : 16'h0000)
+
+It is loaded from SEED in the lead-in slot of each frame pair (section 4.3)
+and steps three times in every search slot. U0, U1 and U2 use the low four
+bits of the state after the first, second and third step. A seed of zero
+keeps the state at zero, so every update is entry 0.
+
+2.3 Scoring and winner
+----------------------
+
+The score of a candidate (cx, cy) is the SAD of the 8x8 block against the
+previous frame::
+
+    SAD = sum over i, j in 0..7 of | newest(8b+i, 8s+j) - previous(8b+i+cx, 8s+j+cy) |
+
+Candidates 4, 6 and 7 add PENALTY to their SAD. The lowest score wins, and a
+tie goes to the lower index. The result is the integer winner (wx, wy) with
+its SAD without penalty, SAD_w.
+
+2.4 Half-pel refinement
+-----------------------
+
+The eight half-pel neighbours (2wx+ex, 2wy+ey) of the winner, with ex and ey
+in {-1, 0, +1} and not both zero, are indexed in the order below.
+
+=====  ======  =====  ======  =====  ======  =====  ======
+Index  ex, ey  Index  ex, ey  Index  ex, ey  Index  ex, ey
+=====  ======  =====  ======  =====  ======  =====  ======
+0      -1, -1  2      +1, -1  4      +1, 0   6      0, +1
+1      0, -1   3      -1, 0   5      -1, +1  7      +1, +1
+=====  ======  =====  ======  =====  ======  =====  ======
+
+With x0 = 8b+wx and y0 = 8s+wy, a neighbour is not scored when it leaves the
+range (``|2wx+ex| > 32`` or ``|2wy+ey| > 16``) or needs a pixel outside the
+frame (ex = -1 and x0 = 0, ex = +1 and x0 = W-8, and likewise for ey with y0
+and H-8). The sample at block pixel (i, j) is, with P = previous,
+X = x0+i and Y = y0+j::
+
+    ex = 0, ey = 0:    P(X, Y)
+    ey = 0:            (P(X, Y) + P(X+ex, Y) + 1) >> 1
+    ex = 0:            (P(X, Y) + P(X, Y+ey) + 1) >> 1
+    otherwise:         (P(X, Y) + P(X+ex, Y) + P(X, Y+ey) + P(X+ex, Y+ey) + 2) >> 2
+
+Each scored neighbour gets the SAD of the block against these samples, with
+no penalty. SAD_w competes as a ninth entry. The lowest wins; SAD_w wins a
+tie, and among neighbours the lower index wins. The final vector is
+(2wx+ex, 2wy+ey), or (2wx, 2wy) for the winner, with its SAD (at most
+16,320, 14 bits).
+
+2.5 Rendering
+-------------
+
+A final vector v renders as ``d = sign(v) * ((|v| + 3) >> 2)`` whole pixels
+in each component, which is v halved and rounded away from zero, so
+``|dx| <= 8`` and ``|dy| <= 4``.
+
+Block (bx, by) owns a 16x16 window whose top-left pixel is (8bx-4, 8by-4).
+Every output pixel p = (x, y) lies in the windows of four blocks k, at
+position (i_k, j_k) inside each. For each of R, G and B::
+
+    out(p) = ( sum over k of W[j_k][i_k] * newest(clamp(x + dx_k), clamp(y + dy_k)) + 32 ) >> 6
+
+with ``W[j][i] = w[i] * w[j]`` and ``w = 1 2 3 4 4 5 6 7 7 6 5 4 4 3 2 1``.
+Coordinates are clamped to [0, W-1] and [0, H-1]. A block outside the frame
+takes the vector of the nearest block inside it (its indices clamped to
+[0, BW-1] and [0, BH-1]). The four weights of a pixel sum to 64, so the
+result fits 8 bits.
+
+2.6 Cells and output order
+--------------------------
+
+Pixels with the same four blocks form a cell. Cell row r = 1 .. BH-1 covers
+pixel rows 8r-4 to 8r+3; the top cell row (r = 0) covers rows 0 to 3 and the
+bottom one (r = BH) covers rows H-4 to H-1. Within a cell row the cells are:
+the left edge cell (x 0 to 3), cells c = 1 .. BW-1 (x 8c-4 to 8c+3) and the
+right edge cell (x W-4 to W-1).
+
+Each eye is delivered as cell rows 0 to BH in order, and each cell row as its
+cells from left to right, with raster order inside a cell. A beat carries two
+horizontally adjacent pixels. This sequence is cut into slots of 64 pixels:
+a full cell row takes BW slots and each of the two half-height rows BW/2
+slots, so every slot carries 64 pixels and an eye takes BW*BH slots.
+
+A border cell reads once per distinct vector. The left and right edge cells
+merge the two horizontal blocks, the top and bottom rows merge the two
+vertical ones, and the corner cells merge all four, with the merged weight
+the sum of the merged entries (at most 64). Every 8-pixel row of a cell thus
+needs at most four reads of the RGB window, and every 4-pixel row at most
+two, so no slot needs more than 32 reads.
+
+3 Memories
+==========
+
+Each memory sits behind a wrapper ``memc_sram_<words>x<bits>`` whose clock
+is gated by the global enable. The read data of a macro is valid in the
+cycle after the read and holds while its clock is stopped. The macros have
+no write mask.
+
+==============  ===============  =====  ==========================================
+Memory          Macro            Count  Word and address
+==============  ===============  =====  ==========================================
+luma window     fakeram_256x128  4      16 pixels from x = 8k; line y in macro
+                                        y mod 4, address 42*((y div 4) mod 6) + pos
+RGB window      fakeram7_64x256  3      32 pixels from x = 24k of one colour;
+                                        address 4*(y mod 16) + (g mod 4)
+block buffer    fakeram_256x64   1      one 8-pixel row; address 8*(n mod 32) + row
+vector store    fakeram_256x64   1      vectors of blocks 4m to 4m+3, block 4m+i in
+                                        bits 16i+15:16i; address 80*(row mod 3) + m
+==============  ===============  =====  ==========================================
+
+Pixel p of a word sits in bits 8p+7:8p. In the luma window, ``pos`` is
+``(P + k) mod 42``, where P is the position of word 0 of the current block
+row (section 4.4). The block row counter for the vector store counts rows
+over both eyes of a frame pair (row = eye*BH + s).
+
+4 Slot schedule and fill stream
+===============================
+
+4.1 Slots
+---------
+
+The slot cycle t counts enabled cycles from 0 to 44. A frame pair is one
+lead-in slot followed by 2*BW*BH + 1.5*BW main slots, numbered n from 0.
+
+=======================  ========================================================
+Slot                     Work
+=======================  ========================================================
+lead-in                  fills the first words of block row 0 and block 0
+main n < 2*BW*BH         searches block n (eye n div (BW*BH), raster order)
+main n >= 1.5*BW         renders render slot n - 1.5*BW (section 2.6, eye 0 first)
+=======================  ========================================================
+
+So the renderer runs one and a half block rows behind the search, and the
+last 1.5*BW slots (480 at full size) only render. Cell row r = 1 .. BH-1 of
+an eye is rendered while block row r+1 of the search is written, so the
+vector store holds exactly three block rows.
+
+4.2 Cycle budget
+----------------
+
+The search budget inside a slot is given below. Cycle numbers count from the
+slot's first read.
+
+======================================  ===========
+Step                                    Cycles
+======================================  ===========
+candidate reads, 4 rows a cycle         0 to 15
+differences, sums, winner               to about 21
+patch reads                             16 to 28
+half-pel samples, lanes, final vector   to about 40
+final vector presented                  44
+left-dependent candidates of next slot  formed by 55 (next slot's 10)
+======================================  ===========
+
+Candidates 0 to 4 are read at cycles 0 to 9 and 5 to 7 at cycles 10 to 15.
+The final vector of slot n is needed by candidate 5 of slot n+1 at cycle 10,
+which leaves 11 cycles of margin for pipelining found at closure. The
+current-block register is double-buffered and swaps at the slot boundary, so
+the lanes take the block before cycle 44 of its slot.
+
+The RGB window is read at cycles 13 to 44 of a render slot (read i at cycle
+13+i) and written at cycles 0 to 12.
+
+4.3 Fill stream
+---------------
+
+The fill stream is positional. A frame pair begins with a beat that has
+``fill_tuser`` set, which is beat 0 of the lead-in slot; every later beat of
+the frame pair has ``fill_tuser`` clear. Between frame pairs the block
+consumes and discards beats until a beat with ``fill_tuser`` set arrives.
+After the last slot of a frame pair the fetch engine must send at least 45
+further beats (any content, ``fill_tuser`` clear), or the next frame pair,
+because the last pixels leave the render pipeline only on enabled cycles.
+
+Beat q of a slot is the one consumed at slot cycle t = q. Its use is fixed by
+q and the slot, as listed below. Positions not listed are idle and their
+content is ignored.
+
+===========  ===============  ================================================
+Slot         Positions q      Content
+===========  ===============  ================================================
+lead-in      0 to 20, 24..38  luma beats 0 to 35: word k = i div 12, pair
+                              i mod 12 of block row 0 (section 4.4)
+lead-in      21, 22           block 0, rows 0 to 3 and rows 4 to 7
+lead-in      23               candidate beat of block 0
+main         28 to 39         luma beats 0 to 11 (section 4.4)
+main         21, 22           block n+1, rows 0 to 3 and rows 4 to 7
+main         23               candidate beat of block n+1
+main         0 to 11, 40..44  RGB beats (section 4.5)
+===========  ===============  ================================================
+
+A block beat holds four rows of 8 pixels, row r in bits 64r+63:64r, pixel i
+of the row in bits 8i+7:8i. The candidate beat holds the two temporal
+candidates of its block in bits 31:0. Block and candidate beats of slots
+that search no next block are ignored.
+
+4.4 Luma window fill
+--------------------
+
+Block row s searches lines 8s-8 to 8s+15 (the line set of row s) with words
+k = 0 to BW-2, word k holding pixels 8k to 8k+15. A luma beat carries one
+word of two lines, line L0+2i in bits 127:0 and L0+2i+1 in bits 255:128,
+where L0 is the first line of the line set and i the pair index (0 to 11).
+Lines outside the frame are sent as zero.
+
+In the slot that searches block b of row s, the luma beats carry:
+
+* for b <= BW-5, word b+3 of row s,
+* for BW-4 <= b <= BW-2, word b-BW+4 (0, 1 or 2) of the next row (row 0 of
+  eye 1 after the last row of eye 0),
+* for b = BW-1, nothing (the beats are idle).
+
+The lead-in carries words 0, 1 and 2 of row 0 of eye 0. A word goes to
+position ``pos = (N mod 42)`` of its line, where N counts the luma words
+delivered to that line slot's sequence since the lead-in: words are numbered
+in delivery order, so word k of row s sits at ``(P_s + k) mod 42`` with
+``P_0 = 0`` and ``P_(s+1) = (P_s + BW - 1) mod 42`` (rows counted over both
+eyes). Block b reads words b-3 to b+2 at most, so 42 positions keep every
+live word.
+
+4.5 RGB window fill
+-------------------
+
+The renderer reads the RGB window by groups. Render row rho runs over the
+cell rows of eye 0 and then of eye 1. Each render row has NG = K+1 groups,
+K = floor((W-8)/24); group k holds word k (pixels 24k to 24k+31, zero beyond
+the frame) of each line of the row's line set, in the three colours:
+
+* full cell row r: lines 8r-8 to 8r+7 (16 lines, 48 beats),
+* top row: lines 0 to 7; bottom row: lines H-8 to H-1 (8 lines, 24 beats).
+
+Inside a group the beats run by line, and for each line R, G, B. Groups are
+numbered g continuously over the frame pair, and a beat goes to address
+4*(y mod 16) + (g mod 4) of its colour's macro. A render read of segment
+start xs and line y uses word ``floor(clamp(xs, 0, W-8) / 24)`` of line
+``clamp(y, 0, H-1)``.
+
+A group may overwrite a ring entry only after its old group is dead. Let
+lo(n) be the lowest group that render slot n or any later slot reads::
+
+    lo(n) = rowbase(rho) + floor(max(x_first - 8, 0) / 24)
+
+where x_first is the left pixel of the slot's first cell (0 in the row's
+first slot; 8j-4 in slot j >= 1 of a full row; 16j-4 in slot j >= 1 of a
+half-height row). Before the first render slot lo is 0. In main slot n the
+RGB positions carry the next beats of the group sequence while their group
+is at most lo(n) + 3; the remaining RGB positions of the slot are idle. The
+sequence ends with the last group of eye 1.
+
+Beats at q = 0 to 11 are written at cycles 1 to 12 of the same slot, and
+beats at q = 40 to 44 wait in a write buffer of four entries and are written
+at cycles 0 to 2 of the next slot, so a group is readable from the slot
+after its last beat (from the same slot if that beat is at q <= 11). The
+reference model checks for every allowed width that no read comes before
+its group.
+
+5 Clocks, resets and enable
+===========================
+
+5.1 Clocks
+----------
+
+=========  ===========  ==================================================
+Clock      Period       Domain
+=========  ===========  ==================================================
+core_clk   941.18 ps    everything but the register port
+cfg_clk    5 ns         register-port handshake, asynchronous to core_clk
+=========  ===========  ==================================================
+
+In scan shift both clocks run at 100 MHz with ``scan_en`` high.
+
+5.2 Global enable
+-----------------
+
+The enable is the AND of two registered flags: the fill skid buffer holds a
+beat, and the pixel skid buffer has room for one beat. The pixel term is the
+room flag, not ``pix_tready``, so a compositor that waits for valid before
+raising ready still receives pixels. The enable drives the enable pins of the
+clock gates, at most 64 flops each; each unit adds its own activity term.
+The skid buffers, the pass-through, the register-port handshake, the reset
+synchronisers and the vector port's valid flop are not gated.
+
+5.3 Resets
+----------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is
+synchronised by two flops in its own domain and used as a synchronous reset.
+While the synchronised core reset is asserted it forces every datapath clock
+gate open, so the reset is taken whatever the enable; the SRAM gates stay
+closed.
+
+============  =================  =========================================================
+Reset         Minimum length     Effect of this reset alone
+============  =================  =========================================================
+core_rst_n    16 core_clk        clears the slot counters, skid buffers, pipelines and
+                                 registers; ``fill_tready``, ``pix_tvalid`` and
+                                 ``vec_tvalid`` stay low; the block then waits for
+                                 ``fill_tuser``. An access in flight waits and is performed
+                                 and acknowledged after the reset.
+cfg_rst_n     8 cfg_clk          clears the register-port handshake; processing and the
+                                 register values are undisturbed. After it the port raises
+                                 no request to the core until the acknowledge reads 0.
+============  =================  =========================================================
+
+The core minimum covers the two-flop synchroniser (2 cycles), the clock-gate
+latch (1), the clear (1) and margin for the register port's synchronised
+acknowledge to fall. The cfg minimum covers its synchroniser and the clear.
+The memories are not cleared.
+
+5.4 Register port
+-----------------
+
+The port is a four-phase handshake on cfg_clk. The host raises ``reg_req``
+with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, waits for
+``reg_ack``, lowers ``reg_req`` and waits for ``reg_ack`` to fall. The
+request crosses into core_clk as a level through a two-flop synchroniser,
+and the acknowledge returns the same way. The core performs the access on a
+rising synchronised request while it is out of reset. Read data is held
+stable in a core register while the acknowledge is high and captured on the
+cfg side when the acknowledge rises.
+
+6 Registers
+===========
+
+Registers live on core_clk. Byte addresses, 32-bit words; bits 1:0 of
+``reg_addr`` are ignored. Unused addresses read 0 and ignore writes.
+
+=======  ==========  ====  ============  =============================================
+Address  Name        Type  Reset         Fields
+=======  ==========  ====  ============  =============================================
+0x00     ID          RO    0x4D454D43    block identifier
+0x04     FRAME_SIZE  RW    0x00B40140    8:0 width_blocks; 23:16 height_blocks
+0x08     PENALTY     RW    0x00000020    9:0 SAD penalty of update candidates
+0x0C     SEED        RW    0x0000ACE1    15:0 LFSR seed
+0x10     STATUS      RO    0x00000000    0 frame pair active; 31:16 frame pairs
+                                         completed (wraps)
+=======  ==========  ====  ============  =============================================
+
+FRAME_SIZE, PENALTY and SEED are sampled at the first beat of a frame pair,
+so a write during a frame pair takes effect at the next one. Values outside
+the ranges of section 1 give undefined output but never stop the block.
+
+7 Ports
+=======
+
+7.1 Port list
+-------------
+
+Port budgets count from the mean clock arrival at the registers; minimum
+delays are 0, the driver is BUFx2_ASAP7_75t_R and the load 4 fF.
+
+=================  ==========  =====  ====================================  ======
+Port               Direction   Width  Function                              Budget
+=================  ==========  =====  ====================================  ======
+core_clk           in          1      core clock                            --
+cfg_clk            in          1      register-port clock                   --
+core_rst_n         in          1      core reset, active low                async
+cfg_rst_n          in          1      register-port reset, active low       async
+fill_tdata         in          256    fill beat                             45%
+fill_tuser         in          1      first beat of a frame pair            45%
+fill_tlast         in          1      ignored                               45%
+fill_tvalid        in          1      beat valid                            45%
+fill_tready        out         1      skid buffer has room                  45%
+vec_tdata          out         32     vector word                           45%
+vec_tlast          out         1      last block of an eye                  45%
+vec_tvalid         out         1      one cycle per vector word             45%
+pix_tdata          out         48     two RGB888 pixels                     40%
+pix_tuser          out         1      first beat of an eye                  40%
+pix_tlast          out         1      last beat of a cell row               40%
+pix_tvalid         out         1      beat valid                            40%
+pix_tready         in          1      compositor ready                      40%
+reg_req            in          1      request level (cfg_clk)               40%
+reg_write          in          1      1 write, 0 read                       40%
+reg_addr           in          8      byte address                          40%
+reg_wdata          in          32     write data                            40%
+reg_ack            out         1      acknowledge level                     40%
+reg_rdata          out         32     read data, valid while reg_ack        40%
+fabric_in          in          528    pass-through input (west)             55%
+fabric_out         out         528    pass-through output (east)            55%
+scan_en            in          1      scan enable                           40%
+scan_in            in          17     scan chain inputs                     40%
+scan_out           out         17     scan chain outputs                    40%
+=================  ==========  =====  ====================================  ======
+
+7.2 Vector port
+---------------
+
+``vec_tdata`` holds ``{1'b0, eye, sad[13:0], vy[7:0], vx[7:0]}`` of the
+final vector of each searched block, in search order. The port has no ready:
+``vec_tvalid`` is high for exactly one cycle after each enabled edge that
+loads a vector word, so a stall never repeats a word.
+
+7.3 Pixel port
+--------------
+
+``pix_tdata`` holds two pixels, the left one in bits 23:0, each as
+``{B, G, R}`` with R in the low byte. The port is AXI4-Stream with a
+two-entry skid buffer: ``pix_tvalid`` never falls without a transfer.
+
+7.4 Pass-through
+----------------
+
+``fabric_out`` equals ``fabric_in`` two core_clk cycles earlier, through two
+free-running register stages that are never stalled, gated or reset.
+
+8 Scan and clock gating
+=======================
+
+Every flop is a scan flop without asynchronous reset. There are 16 chains on
+core_clk and one on cfg_clk, stitched by location within one clock domain,
+with ports ``scan_en``, ``scan_in[16:0]`` and ``scan_out[16:0]``. Chains are
+inserted after synthesis; in RTL the scan outputs are driven low. The clock
+gates are ICGx1_ASAP7_75t_R cells behind ``memc_clock_gate``, with their
+test enable on ``scan_en``.
