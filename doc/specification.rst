@@ -76,7 +76,8 @@ Index  Candidate              Source
 
 Each half-pel source vector is first rounded to whole pixels, half away from
 zero: ``r(v) = sign(v) * ((|v| + 1) >> 1)``. An update is then added in whole
-pixels. The result is clamped, first to the search range and then to the
+pixels to the rounded source, before any clamping (so candidate 4 is
+r(source of 3) + U0, not clamped candidate 3 plus U0). The result is clamped, first to the search range and then to the
 frame::
 
     cx = clamp(cx, max(-16, -8b), min(16, W - 8 - 8b))
@@ -308,6 +309,9 @@ In the slot that searches block b of row s, the luma beats carry:
   eye 1 after the last row of eye 0),
 * for b = BW-1, nothing (the beats are idle).
 
+After the last row of eye 1 there is no next row, and the beats of blocks
+BW-4 to BW-2 of that row are idle.
+
 The lead-in carries words 0, 1 and 2 of row 0 of eye 0. A word goes to
 position ``pos = (N mod 42)`` of its line, where N counts the luma words
 delivered to that line slot's sequence since the lead-in: words are numbered
@@ -320,9 +324,9 @@ live word.
 -------------------
 
 The renderer reads the RGB window by groups. Render row rho runs over the
-cell rows of eye 0 and then of eye 1. Each render row has NG = K+1 groups,
-K = floor((W-8)/24); group k holds word k (pixels 24k to 24k+31, zero beyond
-the frame) of each line of the row's line set, in the three colours:
+cell rows of eye 0 and then of eye 1. Each render row has
+NG = ceil((W-8)/24) groups; group k holds word k (pixels 24k to 24k+31, zero
+beyond the frame) of each line of the row's line set, in the three colours:
 
 * full cell row r: lines 8r-8 to 8r+7 (16 lines, 48 beats),
 * top row: lines 0 to 7; bottom row: lines H-8 to H-1 (8 lines, 24 beats).
@@ -330,8 +334,11 @@ the frame) of each line of the row's line set, in the three colours:
 Inside a group the beats run by line, and for each line R, G, B. Groups are
 numbered g continuously over the frame pair, and a beat goes to address
 4*(y mod 16) + (g mod 4) of its colour's macro. A render read of segment
-start xs and line y uses word ``floor(clamp(xs, 0, W-8) / 24)`` of line
-``clamp(y, 0, H-1)``.
+start xs and line y uses word ``min(floor(clamp(xs, 0, W-8) / 24), NG-1)`` of
+line ``clamp(y, 0, H-1)``. The limit matters only where W-8 is a multiple of
+24: the word after it would serve only the segment at W-8, which word NG-1
+already covers, and sending it costs the row change two beats more than the
+positions give.
 
 A group may overwrite a ring entry only after its old group is dead. Let
 lo(n) be the lowest group that render slot n or any later slot reads::
@@ -510,3 +517,90 @@ with ports ``scan_en``, ``scan_in[16:0]`` and ``scan_out[16:0]``. Chains are
 inserted after synthesis; in RTL the scan outputs are driven low. The clock
 gates are ICGx1_ASAP7_75t_R cells behind ``memc_clock_gate``, with their
 test enable on ``scan_en``.
+
+9 Units
+=======
+
+9.1 Hierarchy
+-------------
+
+The top ``poteau_memc`` contains the units below, one module per file.
+
+===================  ====================================================
+Unit                 Function
+===================  ====================================================
+memc_control         frame-pair and slot sequencing, register sampling,
+                     reset synchroniser, global enable
+memc_fill            fill skid buffer, fill register, RGB credit and
+                     four-beat write buffer
+memc_search          block buffer, current-block register, candidate SAD
+                     and winner; contains memc_luma_window,
+                     memc_candidates and memc_refine
+memc_luma_window     four luma macros, line interleave, row extraction
+memc_candidates      candidate list, LFSR, rounding and clamping
+memc_refine          patch register, half-pel lanes (memc_sad_lane),
+                     final choice; parameter REFINE_LANES
+memc_vector_store    vector macro, word assembly, vector port
+memc_render          RGB macros, span extraction, weights, sums, pixel
+                     skid buffer and pixel port
+memc_regs            register file and the register-port handshake
+memc_passthrough     two 528-bit register stages
+===================  ====================================================
+
+9.2 Slot signals
+----------------
+
+``memc_control`` drives the signals below. They are registers that advance
+on enabled edges and describe the slot that contains the current cycle.
+
+===================  =====  ===================================================
+Signal               Width  Meaning
+===================  =====  ===================================================
+enable               1      global enable (AND of the two registered flags)
+rst                  1      synchronised core reset, active high
+slot_cycle           6      t, 0 to 44
+lead_in              1      the slot is the lead-in slot
+search_slot          1      the slot searches a block
+next_block_valid     1      the slot's block beats carry a block
+search_bx            9      b of the searched block
+search_by            8      s of the searched block
+search_eye           1      eye of the searched block
+render_slot          1      the slot renders
+render_eye           1      eye of the rendered cell row
+render_row           8      cell row r, 0 to BH
+render_index         9      slot index j inside the cell row
+width_blocks         9      BW, sampled at the frame-pair start
+height_blocks        8      BH, sampled at the frame-pair start
+penalty              10     sampled at the frame-pair start
+seed                 16     sampled at the frame-pair start
+===================  =====  ===================================================
+
+``memc_fill`` drives ``beat_data`` (256 bits), the fill register. In the
+cycle with slot cycle t it holds beat q = t-1 of the current slot, or beat
+44 of the previous slot when t = 0. In the idle state, the beat with
+``fill_tuser`` set is taken at an enabled edge, and the next cycle is cycle 1
+of the lead-in slot.
+
+9.3 Unit interfaces
+-------------------
+
+The signals between units other than the slot signals are given below.
+
+====================  =======================  =====  ===========================================
+Signal                From, to                 Width  Meaning
+====================  =======================  =====  ===========================================
+final_vector          search, vector_store     16     final vector, valid at t = 44 of a search slot
+final_sad             search, vector_store     14     its SAD
+upper_vector          vector_store, search     16     candidate 3 source, stable from t = 0 to 44
+                                                      of the search slot
+rgb_write_enable      fill, render             3      write R, G, B macro this cycle
+rgb_write_address     fill, render             3x6    address per macro
+rgb_write_data        fill, render             3x256  data per macro
+pixel_room            render, control          1      registered room flag of the pixel skid buffer
+fill_has_beat         fill, control            1      registered: the fill skid buffer holds a beat
+fill_head_user        fill, control            1      fill_tuser of the beat at the skid head
+====================  =======================  =====  ===========================================
+
+``memc_render`` asks ``memc_vector_store`` for the vectors of the blocks it
+renders over its own read port arbitration inside the vector store, which
+owns the macro.
