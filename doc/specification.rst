@@ -604,3 +604,87 @@ fill_head_user        fill, control            1      fill_tuser of the beat at 
 ``memc_render`` asks ``memc_vector_store`` for the vectors of the blocks it
 renders over its own read port arbitration inside the vector store, which
 owns the macro.
+
+10 Throughput
+=============
+
+One block is searched per slot, so the search holds 45 cycles per block,
+the specification's bound. The figures for a frame pair at full size follow
+from the slot count.
+
+=============================  ================  ============
+Item                           Cycles            Time
+=============================  ================  ============
+one slot                       45                42.4 ns
+both eyes' 115,200 blocks      5,184,000         4.88 ms
+frame pair with lead-in, drain 5,205,645         4.90 ms
+7,372,800 pixels at 2 a cycle  3,686,400         3.47 ms
+frame interval at 120 Hz       --                8.33 ms
+=============================  ================  ============
+
+The renderer uses 32 of the 45 cycles of a slot, so its pixel rate is 1.42
+pixels a cycle on average over the frame pair.
+
+11 Floorplan and clocking
+=========================
+
+11.1 Outline
+------------
+
+The outline is a rectangle 1.4 times as wide as tall, sized for 54%
+utilisation (cells and macros over the core) at the first synthesis. The
+macro area is fixed, as the table below gives.
+
+=======================  =====  =================  ==========
+Macro                    Count  Size (um)          Area (um2)
+=======================  =====  =================  ==========
+fakeram_256x128          4      16.72 x 84.00      5,618
+fakeram7_64x256          3      33.25 x 46.80      4,668
+fakeram_256x64           2      16.72 x 42.00      1,404
+total                    9      --                 11,690
+=======================  =====  =================  ==========
+
+11.2 Placement
+--------------
+
+The floorplan follows the data flow from north to south. Every macro stands
+upright (R0 or MY), because its supply rails are horizontal M4 stripes that
+the vertical M5 straps must cross, and its pins lie on one tall edge.
+
+* The four luma macros stand on the north edge, two at each side, with
+  their pins facing the centre. The search core and the refinement lanes
+  fill the centre between them, where the luma data converges and the
+  broadcast of the current block and patch stays short.
+* The three RGB macros stand on the south edge with the renderer in the
+  channels on their pin sides, next to the pixel port.
+* The block buffer and the vector store sit in the middle band.
+* Macros keep channels of at least 10 um for pin access and hold buffers,
+  and either sit on the core edge or leave at least 14 um of rows beside
+  it, since narrower rows get no taps.
+
+Ports follow the interfaces: ``fill_*`` and ``vec_*`` in the centre of the
+north edge, ``pix_*``, ``reg_*``, the clocks and the resets on the south
+edge, ``fabric_in`` on the west edge and ``fabric_out`` on the east edge.
+The pass-through crosses the die on M6 tracks (and M4 where rows are free),
+with stage 1 in a column at the west edge and stage 2 at the east edge, so
+the west-to-east segment has a whole cycle.
+
+11.3 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 vertical and M6 horizontal straps over
+cells and macros (the macro supply pins are on M4) and M7 vertical straps
+that are the block's supply pins. Signals use M1 to M7. Static IR drop is
+at most 3% of the supply on each rail; for the analysis each 256x128 and
+64x256 macro draws 5 mW and each 256x64 macro 3 mW.
+
+11.4 Clocks
+-----------
+
+core_clk enters on the south edge and is built as one tree. The enable
+reaches about 300 clock-gate enable pins through a buffer tree from the die
+centre, not the flops themselves. The SRAM clock pins need 50 ps of hold on
+their inputs, so they are taken about 60 ps ahead of the mean register
+arrival, which covers most of that hold without buffers and costs nothing on
+the read path. cfg_clk has its own small tree for the register-port
+handshake.

@@ -1,0 +1,298 @@
+// ----------------------------------------------------------------------
+// memc_candidates.v   Candidate list, LFSR, rounding and clamping
+// ----------------------------------------------------------------------
+
+module memc_candidates (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         enable,
+    input  wire         scan_en,
+    input  wire [5:0]   slot_cycle,
+    input  wire         lead_in,
+    input  wire         search_slot,
+    input  wire         next_block_valid,
+    input  wire [8:0]   search_bx,
+    input  wire [7:0]   search_by,
+    input  wire [8:0]   width_blocks,
+    input  wire [7:0]   height_blocks,
+    input  wire [15:0]  seed,
+    input  wire [31:0]  candidate_beat,
+    input  wire [15:0]  upper_vector,
+    input  wire [15:0]  left_vector,
+    output wire [143:0] candidates,
+    output wire [5:0]   x_min,
+    output wire [5:0]   x_max,
+    output wire [4:0]   y_min,
+    output wire [4:0]   y_max
+);
+
+    // Candidate fields: offset[17:14], word[13:11], cy[10:6], cx[5:0].
+    // The word counts from b-3, the offset is the pixel inside it (0 to 8).
+    // Range fields: right_edge[22], y_max[21:17], y_min[16:12],
+    // x_max[11:6], x_min[5:0].
+
+    // ==================================================================
+    // Functions
+    // ==================================================================
+
+    function [15:0] lfsr_step(input [15:0] state);
+        begin
+            lfsr_step = (state >> 1) ^ (state[0] ? 16'hB400 : 16'h0000);
+        end
+    endfunction
+
+    // update table, {uy[3:0], ux[3:0]} in whole pixels
+    function [7:0] update_entry(input [3:0] index);
+        begin
+            case (index)
+                4'd0:    update_entry = { 4'sd0,  4'sd1};
+                4'd1:    update_entry = { 4'sd0, -4'sd1};
+                4'd2:    update_entry = { 4'sd1,  4'sd0};
+                4'd3:    update_entry = {-4'sd1,  4'sd0};
+                4'd4:    update_entry = { 4'sd0,  4'sd2};
+                4'd5:    update_entry = { 4'sd0, -4'sd2};
+                4'd6:    update_entry = { 4'sd2,  4'sd0};
+                4'd7:    update_entry = {-4'sd2,  4'sd0};
+                4'd8:    update_entry = { 4'sd0,  4'sd3};
+                4'd9:    update_entry = { 4'sd0, -4'sd3};
+                4'd10:   update_entry = { 4'sd1,  4'sd1};
+                4'd11:   update_entry = {-4'sd1, -4'sd1};
+                4'd12:   update_entry = {-4'sd1,  4'sd1};
+                4'd13:   update_entry = { 4'sd1, -4'sd1};
+                4'd14:   update_entry = { 4'sd0,  4'sd4};
+                default: update_entry = { 4'sd0, -4'sd4};
+            endcase
+        end
+    endfunction
+
+    // half-pel to whole pixels, half away from zero
+    function [7:0] round_pel(input [7:0] value);
+        reg [8:0] biased;
+        begin
+            biased = {value[7], value} + {8'd0, ~value[7]};
+            round_pel = biased[8:1];
+        end
+    endfunction
+
+    // rounded source plus update, {y[7:0], x[7:0]}
+    function [15:0] shift_source(input [15:0] source, input [7:0] update);
+        reg [7:0] moved_x;
+        reg [7:0] moved_y;
+        begin
+            moved_x = round_pel(source[7:0]) + {{4{update[3]}}, update[3:0]};
+            moved_y = round_pel(source[15:8]) + {{4{update[7]}}, update[7:4]};
+            shift_source = {moved_y, moved_x};
+        end
+    endfunction
+
+    function [17:0] clamp_candidate(input [15:0] moved, input [22:0] range);
+        reg [7:0] low_x;
+        reg [7:0] high_x;
+        reg [7:0] low_y;
+        reg [7:0] high_y;
+        reg [7:0] clamped_x;
+        reg [7:0] clamped_y;
+        reg [2:0] word;
+        reg [3:0] offset;
+        begin
+            low_x  = {{2{range[5]}}, range[5:0]};
+            high_x = {{2{range[11]}}, range[11:6]};
+            low_y  = {{3{range[16]}}, range[16:12]};
+            high_y = {{3{range[21]}}, range[21:17]};
+
+            if ($signed(moved[7:0]) < $signed(low_x))
+                clamped_x = low_x;
+            else if ($signed(moved[7:0]) > $signed(high_x))
+                clamped_x = high_x;
+            else
+                clamped_x = moved[7:0];
+
+            if ($signed(moved[15:8]) < $signed(low_y))
+                clamped_y = low_y;
+            else if ($signed(moved[15:8]) > $signed(high_y))
+                clamped_y = high_y;
+            else
+                clamped_y = moved[15:8];
+
+            word = clamped_x[5:3] + 3'd3;
+            offset = {1'b0, clamped_x[2:0]};
+
+            // word BW-1 does not exist: take word BW-2 at offset 8
+            if (range[22] && clamped_x == high_x) begin
+                word = word - 3'd1;
+                offset = 4'd8;
+            end
+
+            clamp_candidate = {offset, word, clamped_y[4:0], clamped_x[5:0]};
+        end
+    endfunction
+
+    // ==================================================================
+    // Slot decode
+    // ==================================================================
+
+    wire next_search = lead_in | next_block_valid;
+    wire range_load  = enable & next_search & (slot_cycle == 6'd24);
+    wire range_swap  = enable & next_search & (slot_cycle == 6'd44);
+
+    wire beat_step  = next_search & (slot_cycle == 6'd24);
+    wire first_step = search_slot & (slot_cycle == 6'd0);
+    wire upper_step = search_slot & (slot_cycle == 6'd1);
+    wire last_step  = search_slot & (slot_cycle == 6'd2);
+
+    // ==================================================================
+    // Range of the next block
+    // ==================================================================
+
+    wire last_column = search_bx == width_blocks - 9'd1;
+    wire last_row    = search_by == height_blocks - 8'd1;
+
+    wire next_column_0 = lead_in | last_column;
+    wire next_column_1 = ~lead_in & (search_bx == 9'd0);
+    wire next_margin_0 = ~lead_in & (search_bx == width_blocks - 9'd2);
+    wire next_margin_1 = ~lead_in & (search_bx == width_blocks - 9'd3);
+    wire next_margin_2 = ~lead_in & (search_bx == width_blocks - 9'd4);
+    wire next_row_first = lead_in | (last_column ? last_row : (search_by == 8'd0));
+    wire next_row_last  = ~lead_in & (last_column ? (search_by == height_blocks - 8'd2) : last_row);
+
+    wire [5:0] next_x_min = next_column_0 ? 6'sd0 : next_column_1 ? -6'sd8 : -6'sd16;
+    wire [5:0] next_x_max = next_margin_0 ? 6'sd0 : next_margin_1 ? 6'sd8 : 6'sd16;
+    wire [4:0] next_y_min = next_row_first ? 5'sd0 : -5'sd8;
+    wire [4:0] next_y_max = next_row_last ? 5'sd0 : 5'sd8;
+    wire       next_edge  = next_margin_0 | next_margin_1 | next_margin_2;
+
+    wire [22:0] next_range;
+    wire [22:0] range;
+
+    memc_gated_reg #(.WIDTH(23)) u_next_range (
+        .clk     (clk),
+        .load    (range_load),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({next_edge, next_y_max, next_y_min, next_x_max, next_x_min}),
+        .q       (next_range)
+    );
+
+    memc_gated_reg #(.WIDTH(23)) u_range (
+        .clk     (clk),
+        .load    (range_swap),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (next_range),
+        .q       (range)
+    );
+
+    assign x_min = range[5:0];
+    assign x_max = range[11:6];
+    assign y_min = range[16:12];
+    assign y_max = range[21:17];
+
+    // ==================================================================
+    // LFSR
+    // ==================================================================
+
+    wire [15:0] lfsr;
+    wire [15:0] lfsr_1 = lfsr_step(lfsr);
+    wire [15:0] lfsr_2 = lfsr_step(lfsr_1);
+    wire [15:0] lfsr_3 = lfsr_step(lfsr_2);
+
+    wire lfsr_load = enable & (lead_in | (search_slot & slot_cycle == 6'd44));
+
+    memc_gated_reg #(.WIDTH(16), .HAS_RESET(1)) u_lfsr (
+        .clk     (clk),
+        .load    (lfsr_load),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (lead_in ? seed : lfsr_3),
+        .q       (lfsr)
+    );
+
+    // ==================================================================
+    // Stage A: rounding and update
+    // ==================================================================
+
+    // Unit 0 takes candidates 1, 3 and 4, unit 1 takes 2, 5, 6 and 7.
+    wire [15:0] left_source = (x_min == 6'd0) ? 16'd0 : left_vector;
+
+    wire [15:0] source_0 = beat_step ? candidate_beat[15:0] : upper_vector;
+    wire [15:0] source_1 = beat_step ? candidate_beat[31:16] : left_source;
+
+    wire [7:0] update_0 = upper_step ? update_entry(lfsr_1[3:0]) : 8'd0;
+    wire [7:0] update_1 = upper_step ? update_entry(lfsr_2[3:0]) : last_step ? update_entry(lfsr_3[3:0]) : 8'd0;
+
+    wire [31:0] moved;
+    wire        moved_load = enable & (beat_step | first_step | upper_step | last_step);
+
+    memc_gated_reg #(.WIDTH(32)) u_moved (
+        .clk     (clk),
+        .load    (moved_load),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({shift_source(source_1, update_1), shift_source(source_0, update_0)}),
+        .q       (moved)
+    );
+
+    // ==================================================================
+    // Stage B: clamping
+    // ==================================================================
+
+    wire [22:0] clamp_range = (slot_cycle == 6'd25) ? next_range : range;
+    wire [17:0] clamped_0   = clamp_candidate(moved[15:0], clamp_range);
+    wire [17:0] clamped_1   = clamp_candidate(moved[31:16], clamp_range);
+    wire [17:0] zero_vector = clamp_candidate(16'd0, next_range);
+
+    wire [53:0] beat_candidates;
+    wire [35:0] first_candidates;
+    wire [35:0] second_candidates;
+    wire [17:0] last_candidate;
+
+    memc_gated_reg #(.WIDTH(54)) u_beat_candidates (
+        .clk     (clk),
+        .load    (enable & next_search & (slot_cycle == 6'd25)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({clamped_1, clamped_0, zero_vector}),
+        .q       (beat_candidates)
+    );
+
+    memc_gated_reg #(.WIDTH(36)) u_first_candidates (
+        .clk     (clk),
+        .load    (enable & search_slot & (slot_cycle == 6'd1)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({clamped_1, clamped_0}),
+        .q       (first_candidates)
+    );
+
+    memc_gated_reg #(.WIDTH(36)) u_second_candidates (
+        .clk     (clk),
+        .load    (enable & search_slot & (slot_cycle == 6'd2)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({clamped_1, clamped_0}),
+        .q       (second_candidates)
+    );
+
+    memc_gated_reg #(.WIDTH(18)) u_last_candidate (
+        .clk     (clk),
+        .load    (enable & search_slot & (slot_cycle == 6'd3)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (clamped_1),
+        .q       (last_candidate)
+    );
+
+    // ==================================================================
+    // Candidate list
+    // ==================================================================
+
+    assign candidates = {
+        last_candidate,
+        second_candidates[35:18],
+        first_candidates[35:18],
+        second_candidates[17:0],
+        first_candidates[17:0],
+        beat_candidates
+    };
+
+endmodule

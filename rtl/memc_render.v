@@ -1,0 +1,853 @@
+// ----------------------------------------------------------------------
+// memc_render.v   RGB window, weighted cell render and pixel port
+// ----------------------------------------------------------------------
+
+module memc_render (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         enable,
+    input  wire         scan_en,
+    input  wire [5:0]   slot_cycle,
+    input  wire         render_slot,
+    input  wire         render_eye,
+    input  wire [7:0]   render_row,
+    input  wire [8:0]   render_index,
+    input  wire [8:0]   width_blocks,
+    input  wire [7:0]   height_blocks,
+    input  wire [2:0]   rgb_write_enable,
+    input  wire [5:0]   rgb_write_address_r,
+    input  wire [5:0]   rgb_write_address_g,
+    input  wire [5:0]   rgb_write_address_b,
+    input  wire [255:0] rgb_write_data_r,
+    input  wire [255:0] rgb_write_data_g,
+    input  wire [255:0] rgb_write_data_b,
+    input  wire [63:0]  render_vectors_top,
+    input  wire [63:0]  render_vectors_bottom,
+    output wire [47:0]  pix_tdata,
+    output wire         pix_tuser,
+    output wire         pix_tlast,
+    output wire         pix_tvalid,
+    input  wire         pix_tready,
+    output wire         pixel_room
+);
+
+    // ==================================================================
+    // Schedule and encodings
+    // ==================================================================
+
+    // step i is decoded at t = 9+i, read at t = 13+i and pushed at t = 20+i
+    localparam [5:0] FIRST_DECODE_CYCLE = 6'd9;
+    localparam [5:0] LAST_DECODE_CYCLE  = 6'd40;
+    localparam [5:0] DELTA_CYCLE        = 6'd6;
+    localparam [5:0] SETUP_CYCLE        = 6'd8;
+
+    localparam [1:0] SIDE_FIRST  = 2'd0;   // left or top block
+    localparam [1:0] SIDE_SECOND = 2'd1;   // right or bottom block
+    localparam [1:0] SIDE_MERGED = 2'd2;   // both blocks are the same
+
+    // control bundle carried down the pipeline
+    localparam BUNDLE_VALID = 0;
+    localparam BUNDLE_READ  = 1;
+    localparam BUNDLE_FIRST = 2;
+    localparam BUNDLE_LAST  = 3;
+    localparam BUNDLE_BEAT  = 4;   // 2 bits
+    localparam BUNDLE_BANK  = 6;
+    localparam BUNDLE_USER  = 7;
+    localparam BUNDLE_TLAST = 8;
+    localparam BUNDLE_WIDTH = 9;
+
+    // w = 1 2 3 4 4 5 6 7 7 6 5 4 4 3 2 1
+    function [3:0] window_weight;
+        input [3:0] position;
+        begin
+            case (position)
+                4'd0, 4'd15:              window_weight = 4'd1;
+                4'd1, 4'd14:              window_weight = 4'd2;
+                4'd2, 4'd13:              window_weight = 4'd3;
+                4'd3, 4'd4, 4'd11, 4'd12: window_weight = 4'd4;
+                4'd5, 4'd10:              window_weight = 4'd5;
+                4'd6, 4'd9:               window_weight = 4'd6;
+                default:                  window_weight = 4'd7;
+            endcase
+        end
+    endfunction
+
+    // x mod 3 from base-4 digits, since 4 = 1 mod 3
+    function [1:0] residue3;
+        input [8:0] value;
+        reg   [3:0] digit_sum;
+        reg   [2:0] fold;
+        begin
+            digit_sum = {2'b00, value[1:0]} + {2'b00, value[3:2]} + {2'b00, value[5:4]}
+                      + {2'b00, value[7:6]} + {3'b000, value[8]};
+            fold = {1'b0, digit_sum[1:0]} + {1'b0, digit_sum[3:2]};
+            case (fold)
+                3'd0:    residue3 = 2'd0;
+                3'd1:    residue3 = 2'd1;
+                3'd2:    residue3 = 2'd2;
+                3'd3:    residue3 = 2'd0;
+                3'd4:    residue3 = 2'd1;
+                3'd5:    residue3 = 2'd2;
+                default: residue3 = 2'd0;
+            endcase
+        end
+    endfunction
+
+    // d = sign(v) * ((|v| + 3) >> 2), which is floor(v / 4) for a negative
+    // v, held to the range of a final vector
+    function [4:0] render_delta;
+        input [7:0] component;
+        input [4:0] limit;
+        reg   [8:0] biased;
+        reg   [6:0] quarter;
+        reg   [4:0] low;
+        begin
+            biased  = {component[7], component} + (component[7] ? 9'd0 : 9'd3);
+            quarter = biased[8:2];
+            low     = 5'd0 - limit;
+            if (!quarter[6] && (quarter > {2'b00, limit}))
+                render_delta = limit;
+            else if (quarter[6] && (quarter < {2'b11, low}))
+                render_delta = low;
+            else
+                render_delta = quarter[4:0];
+        end
+    endfunction
+
+    // ==================================================================
+    // Slot constants
+    // ==================================================================
+
+    wire       half_row   = (render_row == 8'd0) | (render_row == height_blocks);
+    wire       top_row    = render_row == 8'd0;
+    wire [8:0] last_index = half_row ? {1'b0, width_blocks[8:1]} - 9'd1 : width_blocks - 9'd1;
+    wire       first_slot = render_index == 9'd0;
+    wire       last_slot  = render_index == last_index;
+
+    // rowbase mod 4 = (rho mod 4) * (NG mod 4), NG = floor((BW - 1) / 3) + 1
+    wire [8:0]  width_less_one = width_blocks - 9'd1;
+    wire [17:0] third_product  = width_less_one * 9'd171;
+    wire [1:0]  groups_per_row = third_product[10:9] + 2'd1;
+    wire [1:0]  render_row_mod = (render_eye ? height_blocks[1:0] + 2'd1 : 2'd0) + render_row[1:0];
+    wire [3:0]  group_product  = groups_per_row * render_row_mod;
+
+    wire [11:0] x_limit_next = {width_blocks, 3'b000} - 12'd8;
+    wire [7:0]  last_row     = height_blocks - 8'd1;
+    wire [10:0] y_limit_next = {last_row, 3'b111};
+
+    wire [1:0]  group_base;
+    wire [11:0] x_limit;
+    wire [10:0] y_limit;
+
+    memc_gated_reg #(
+        .WIDTH (25)
+    ) u_slot_constants (
+        .clk     (clk),
+        .load    (enable & render_slot & (slot_cycle == SETUP_CYCLE)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({group_product[1:0], x_limit_next, y_limit_next}),
+        .q       ({group_base, x_limit, y_limit})
+    );
+
+    // displacements of the slot's eight blocks, top row first
+    wire [71:0] delta_next;
+    wire [71:0] delta;
+
+    genvar block;
+    generate
+        for (block = 0; block < 8; block = block + 1) begin : g_delta
+            wire [15:0] vector = (block < 4) ? render_vectors_top[16*(block % 4) +: 16]
+                                             : render_vectors_bottom[16*(block % 4) +: 16];
+            wire [4:0]  delta_x = render_delta(vector[7:0], 5'd8);
+            wire [4:0]  delta_y = render_delta(vector[15:8], 5'd4);
+
+            assign delta_next[9*block +: 9] = {delta_y[3:0], delta_x};
+        end
+    endgenerate
+
+    memc_gated_reg #(
+        .WIDTH (72)
+    ) u_delta (
+        .clk     (clk),
+        .load    (enable & render_slot & (slot_cycle == DELTA_CYCLE)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (delta_next),
+        .q       (delta)
+    );
+
+    // ==================================================================
+    // Step decode
+    // ==================================================================
+
+    // Every step is one beat. A segment (one row of one cell) takes four
+    // steps, or two for an edge or corner cell, and its reads sit on its
+    // leading steps except in a corner cell, whose single read is on the
+    // second step. The holding banks rely on that placement.
+    wire       step_active = render_slot & (slot_cycle >= FIRST_DECODE_CYCLE) & (slot_cycle <= LAST_DECODE_CYCLE);
+    wire [5:0] step_offset = slot_cycle - FIRST_DECODE_CYCLE;
+    wire [4:0] step        = step_offset[4:0];
+    wire [4:0] step_late   = step - 5'd8;
+
+    wire [9:0] column_single    = {1'b0, render_index};
+    wire [9:0] column_double    = {render_index, 1'b0};
+
+    reg        decode_border;
+    reg [1:0]  decode_relative;
+    reg [9:0]  decode_column;
+    reg [2:0]  decode_row;
+    reg [1:0]  decode_phase;
+    reg        decode_read;
+    reg [1:0]  decode_horizontal;
+    reg [1:0]  decode_vertical;
+    reg        decode_first;
+    reg        decode_last;
+    reg        decode_end;
+
+    always @(*) begin
+        decode_border     = 1'b0;
+        decode_relative   = 2'd0;
+        decode_column     = column_single;
+        decode_row        = 3'd0;
+        decode_phase      = step[1:0];
+        decode_read       = 1'b0;
+        decode_horizontal = SIDE_FIRST;
+        decode_vertical   = SIDE_FIRST;
+        decode_first      = 1'b0;
+        decode_last       = 1'b0;
+        decode_end        = 1'b0;
+
+        if (!half_row) begin
+            // full cell row: left edge, cell j rows 4-7, cell j+1 rows 0-3, right edge
+            if (first_slot && !step[4]) begin
+                decode_border   = 1'b1;
+                decode_relative = 2'd0;
+                decode_column   = 10'd0;
+                decode_row      = step[3:1];
+                decode_phase    = {1'b0, step[0]};
+            end else if (last_slot && step[4]) begin
+                decode_border   = 1'b1;
+                decode_relative = 2'd1;
+                decode_column   = column_single + 10'd1;
+                decode_row      = step[3:1];
+                decode_phase    = {1'b0, step[0]};
+            end else if (!step[4]) begin
+                decode_relative = 2'd0;
+                decode_column   = column_single;
+                decode_row      = {1'b1, step[3:2]};
+            end else begin
+                decode_relative = 2'd1;
+                decode_column   = column_single + 10'd1;
+                decode_row      = {1'b0, step[3:2]};
+            end
+
+            decode_read = 1'b1;
+            if (decode_border) begin
+                decode_horizontal = SIDE_MERGED;
+                decode_vertical   = decode_phase[0] ? SIDE_SECOND : SIDE_FIRST;
+                decode_first      = !decode_phase[0];
+                decode_last       = decode_phase[0];
+                decode_end        = decode_phase[0];
+            end else begin
+                decode_horizontal = decode_phase[0] ? SIDE_SECOND : SIDE_FIRST;
+                decode_vertical   = decode_phase[1] ? SIDE_SECOND : SIDE_FIRST;
+                decode_first      = decode_phase == 2'd0;
+                decode_last       = decode_phase == 2'd3;
+                decode_end        = decode_phase == 2'd3;
+            end
+        end else begin
+            // half-height row: cell 2j rows 2-3, cell 2j+1, cell 2j+2 rows 0-1
+            if (first_slot && (step < 5'd8)) begin
+                decode_border   = 1'b1;
+                decode_relative = 2'd0;
+                decode_column   = 10'd0;
+                decode_row      = {top_row, step[2:1]};
+                decode_phase    = {1'b0, step[0]};
+            end else if (last_slot && (step >= 5'd24)) begin
+                decode_border   = 1'b1;
+                decode_relative = 2'd2;
+                decode_column   = column_double + 10'd2;
+                decode_row      = {top_row, step[2:1]};
+                decode_phase    = {1'b0, step[0]};
+            end else if (step < 5'd8) begin
+                decode_relative = 2'd0;
+                decode_column   = column_double;
+                decode_row      = {top_row, 1'b1, step[2]};
+            end else if (step < 5'd24) begin
+                decode_relative = 2'd1;
+                decode_column   = column_double + 10'd1;
+                decode_row      = {top_row, step_late[3:2]};
+            end else begin
+                decode_relative = 2'd2;
+                decode_column   = column_double + 10'd2;
+                decode_row      = {top_row, 1'b0, step[2]};
+            end
+
+            decode_vertical = SIDE_MERGED;
+            if (decode_border) begin
+                decode_read       = decode_phase[0];
+                decode_horizontal = SIDE_MERGED;
+                decode_first      = 1'b1;
+                decode_last       = 1'b1;
+                decode_end        = decode_phase[0];
+            end else begin
+                decode_read       = !decode_phase[1];
+                decode_horizontal = decode_phase[0] ? SIDE_SECOND : SIDE_FIRST;
+                decode_first      = decode_phase == 2'd0;
+                decode_last       = decode_phase == 2'd1;
+                decode_end        = decode_phase == 2'd3;
+            end
+        end
+    end
+
+    // segment position in the frame
+    wire [11:0] decode_x = (decode_column == 10'd0) ? 12'd0 : {decode_column[8:0], 3'b000} - 12'd4;
+    wire [10:0] decode_y = {render_row, 3'b000} + {8'd0, decode_row} - 11'd4;
+
+    // block of the read inside the slot's 4x2 vector window
+    wire [1:0]  decode_block_column = decode_relative + {1'b0, decode_horizontal != SIDE_FIRST};
+    wire        decode_block_row    = decode_vertical == SIDE_SECOND;
+
+    wire decode_user  = top_row & first_slot & (step == 5'd0);
+    wire decode_tlast = last_slot & (step == 5'd31);
+
+    // the two holding banks alternate by segment
+    wire bank;
+
+    memc_gated_reg #(
+        .WIDTH     (1),
+        .HAS_RESET (1)
+    ) u_bank (
+        .clk     (clk),
+        .load    (enable & step_active & decode_end),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (~bank),
+        .q       (bank)
+    );
+
+    wire [BUNDLE_WIDTH-1:0] decode_bundle = {decode_tlast, decode_user, bank, decode_phase,
+                                             decode_last, decode_first, decode_read & step_active,
+                                             step_active};
+
+    // ==================================================================
+    // Stage D (t = 10+i): decoded step
+    // ==================================================================
+
+    wire [BUNDLE_WIDTH-1:0] d_bundle;
+    wire [1:0]              d_horizontal;
+    wire [1:0]              d_vertical;
+    wire [2:0]              d_row;
+    wire [2:0]              d_block;
+    wire [11:0]             d_x;
+    wire [10:0]             d_y;
+
+    memc_gated_reg #(
+        .WIDTH     (BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_d_bundle (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (decode_bundle),
+        .q       (d_bundle)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (33)
+    ) u_d_step (
+        .clk     (clk),
+        .load    (enable & step_active),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({decode_horizontal, decode_vertical, decode_row,
+                   decode_block_row, decode_block_column, decode_x, decode_y}),
+        .q       ({d_horizontal, d_vertical, d_row, d_block, d_x, d_y})
+    );
+
+    // ==================================================================
+    // Stage A1 (t = 11+i): displaced segment start and line, row weight
+    // ==================================================================
+
+    wire [8:0] d_delta   = delta[9*d_block +: 9];
+    wire [4:0] d_delta_x = d_delta[4:0];
+    wire [3:0] d_delta_y = d_delta[8:5];
+
+    wire [12:0] d_x_moved = {1'b0, d_x} + {{8{d_delta_x[4]}}, d_delta_x};
+    wire [11:0] d_y_moved = {1'b0, d_y} + {{8{d_delta_y[3]}}, d_delta_y};
+
+    wire [3:0] d_row_weight = (d_vertical == SIDE_MERGED) ? 4'd8
+                            : (d_vertical == SIDE_SECOND) ? window_weight({1'b0, d_row})
+                            : window_weight({1'b1, d_row});
+
+    wire [BUNDLE_WIDTH-1:0] a1_bundle;
+    wire [1:0]              a1_horizontal;
+    wire [3:0]              a1_row_weight;
+    wire [12:0]             a1_x;
+    wire [11:0]             a1_y;
+
+    memc_gated_reg #(
+        .WIDTH     (BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_a1_bundle (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (d_bundle),
+        .q       (a1_bundle)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (31)
+    ) u_a1_step (
+        .clk     (clk),
+        .load    (enable & d_bundle[BUNDLE_READ]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({d_horizontal, d_row_weight, d_x_moved, d_y_moved}),
+        .q       ({a1_horizontal, a1_row_weight, a1_x, a1_y})
+    );
+
+    // ==================================================================
+    // Stage A2 (t = 12+i): clamp, word and offsets
+    // ==================================================================
+
+    // word = floor(xc / 24) with xc = clamp(xs, 0, W-8); the read keeps
+    // bytes 8*(xc/8 mod 3) to +14 of the word and each pixel then takes
+    // byte clamp(xs + p, 0, W-1) - 8*floor(xc/8) of those
+    wire        a1_x_low  = a1_x[12];
+    wire        a1_x_high = !a1_x[12] && (a1_x[11:0] > x_limit);
+    wire [11:0] a1_x_clamped = a1_x_low ? 12'd0 : a1_x_high ? x_limit : a1_x[11:0];
+    wire [8:0]  a1_eighth   = a1_x_clamped[11:3];
+    wire [17:0] a1_product  = a1_eighth * 9'd171;
+    wire [1:0]  a1_word     = a1_product[10:9];
+    wire [1:0]  a1_span     = residue3(a1_eighth);
+    wire [12:0] a1_offset_wide = a1_x - {1'b0, a1_eighth, 3'b000};
+    wire [4:0]  a1_offset   = a1_offset_wide[4:0];
+
+    wire        a1_y_low  = a1_y[11];
+    wire        a1_y_high = !a1_y[11] && (a1_y[10:0] > y_limit);
+    wire [3:0]  a1_line   = a1_y_low ? 4'd0 : a1_y_high ? y_limit[3:0] : a1_y[3:0];
+
+    wire [BUNDLE_WIDTH-1:0] a2_bundle;
+    wire [1:0]              a2_horizontal;
+    wire [3:0]              a2_row_weight;
+    wire [1:0]              a2_word;
+    wire [1:0]              a2_span;
+    wire [4:0]              a2_offset;
+    wire                    a2_x_high;
+    wire [3:0]              a2_line;
+
+    memc_gated_reg #(
+        .WIDTH     (BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_a2_bundle (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (a1_bundle),
+        .q       (a2_bundle)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (20)
+    ) u_a2_step (
+        .clk     (clk),
+        .load    (enable & a1_bundle[BUNDLE_READ]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({a1_horizontal, a1_row_weight, a1_word, a1_span, a1_offset, a1_x_high, a1_line}),
+        .q       ({a2_horizontal, a2_row_weight, a2_word, a2_span, a2_offset, a2_x_high, a2_line})
+    );
+
+    // ==================================================================
+    // Stage RD (t = 13+i): read address, pixel byte indices
+    // ==================================================================
+
+    wire [1:0] a2_group   = group_base + a2_word;
+    wire [5:0] a2_address = {a2_line, a2_group};
+
+    wire [31:0] a2_index;
+
+    genvar pixel;
+    generate
+        for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_index
+            localparam signed [5:0] LANE = pixel;
+
+            wire signed [5:0] position = $signed({a2_offset[4], a2_offset}) + LANE;
+            wire        [3:0] ceiling  = a2_x_high ? 4'd7 : 4'd14;
+
+            assign a2_index[4*pixel +: 4] = (position < 0) ? 4'd0
+                                          : (position > $signed({2'b00, ceiling})) ? ceiling
+                                          : position[3:0];
+        end
+    endgenerate
+
+    wire [BUNDLE_WIDTH-1:0] rd_bundle;
+    wire [5:0]              rd_address;
+    wire [1:0]              rd_span;
+    wire [31:0]             rd_index;
+    wire [1:0]              rd_horizontal;
+    wire [3:0]              rd_row_weight;
+
+    memc_gated_reg #(
+        .WIDTH     (BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_rd_bundle (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (a2_bundle),
+        .q       (rd_bundle)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (46)
+    ) u_rd_step (
+        .clk     (clk),
+        .load    (enable & a2_bundle[BUNDLE_READ]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({a2_address, a2_span, a2_index, a2_horizontal, a2_row_weight}),
+        .q       ({rd_address, rd_span, rd_index, rd_horizontal, rd_row_weight})
+    );
+
+    // ==================================================================
+    // RGB macros
+    // ==================================================================
+
+    wire        rd_read = rd_bundle[BUNDLE_READ];
+    wire [767:0] ram_rdata;
+
+    wire [17:0]  write_address = {rgb_write_address_b, rgb_write_address_g, rgb_write_address_r};
+    wire [767:0] write_data    = {rgb_write_data_b, rgb_write_data_g, rgb_write_data_r};
+
+    genvar colour;
+    generate
+        for (colour = 0; colour < 3; colour = colour + 1) begin : g_ram
+            memc_sram_64x256 u_ram (
+                .clk          (clk),
+                .clock_enable (enable & ~rst),
+                .scan_en      (scan_en),
+                .ce           (rd_read | rgb_write_enable[colour]),
+                .we           (rgb_write_enable[colour]),
+                .addr         (rgb_write_enable[colour] ? write_address[6*colour +: 6] : rd_address),
+                .wdata        (write_data[256*colour +: 256]),
+                .rdata        (ram_rdata[256*colour +: 256])
+            );
+        end
+    endgenerate
+
+    // ==================================================================
+    // Stage DT (t = 14+i): read data, keep 15 bytes
+    // ==================================================================
+
+    wire [BUNDLE_WIDTH-1:0] dt_bundle;
+    wire [1:0]              dt_span;
+    wire [31:0]             dt_index;
+    wire [1:0]              dt_horizontal;
+    wire [3:0]              dt_row_weight;
+
+    memc_gated_reg #(
+        .WIDTH     (BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_dt_bundle (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (rd_bundle),
+        .q       (dt_bundle)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (40)
+    ) u_dt_step (
+        .clk     (clk),
+        .load    (enable & rd_read),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({rd_span, rd_index, rd_horizontal, rd_row_weight}),
+        .q       ({dt_span, dt_index, dt_horizontal, dt_row_weight})
+    );
+
+    wire [359:0] dt_window;
+
+    generate
+        for (colour = 0; colour < 3; colour = colour + 1) begin : g_window
+            wire [255:0] word = ram_rdata[256*colour +: 256];
+
+            assign dt_window[120*colour +: 120] = (dt_span == 2'd0) ? word[119:0]
+                                                : (dt_span == 2'd1) ? word[183:64]
+                                                : word[247:128];
+        end
+    endgenerate
+
+    // ==================================================================
+    // Stage WN (t = 15+i): 15-byte window, pixel weights
+    // ==================================================================
+
+    wire [BUNDLE_WIDTH-1:0] wn_bundle;
+    wire [359:0]            wn_window;
+    wire [31:0]             wn_index;
+    wire [1:0]              wn_horizontal;
+    wire [3:0]              wn_row_weight;
+
+    memc_gated_reg #(
+        .WIDTH     (BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_wn_bundle (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (dt_bundle),
+        .q       (wn_bundle)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (398)
+    ) u_wn_step (
+        .clk     (clk),
+        .load    (enable & dt_bundle[BUNDLE_READ]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({dt_window, dt_index, dt_horizontal, dt_row_weight}),
+        .q       ({wn_window, wn_index, wn_horizontal, wn_row_weight})
+    );
+
+    // Each pixel's weight w[i] * w[j] is applied in two steps: the column
+    // factor (w[p], w[p+8] or the merged 8) as a constant multiple here,
+    // then the row factor in the sum.
+    wire [263:0] wn_column;
+
+    generate
+        for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_sample
+            localparam [3:0] LANE = pixel;
+            localparam [3:0] RIGHT_WEIGHT = (LANE == 4'd0) ? 4'd1 : (LANE == 4'd1) ? 4'd2
+                                          : (LANE == 4'd2) ? 4'd3 : (LANE == 4'd5) ? 4'd5
+                                          : (LANE == 4'd6) ? 4'd6 : (LANE == 4'd7) ? 4'd7 : 4'd4;
+            localparam [3:0] LEFT_WEIGHT  = 4'd8 - RIGHT_WEIGHT;
+
+            wire [3:0] index = wn_index[4*pixel +: 4];
+
+            for (colour = 0; colour < 3; colour = colour + 1) begin : g_colour
+                wire [119:0] bytes  = wn_window[120*colour +: 120];
+                wire [7:0]   sample = bytes[8*index +: 8];
+                wire [10:0]  right  = sample * RIGHT_WEIGHT;
+                wire [10:0]  left   = sample * LEFT_WEIGHT;
+
+                assign wn_column[88*colour + 11*pixel +: 11] = (wn_horizontal == SIDE_MERGED) ? {sample, 3'b000}
+                                                             : (wn_horizontal == SIDE_SECOND) ? right
+                                                             : left;
+            end
+        end
+    endgenerate
+
+    // ==================================================================
+    // Stage SM (t = 16+i): column-weighted samples
+    // ==================================================================
+
+    wire [BUNDLE_WIDTH-1:0] sm_bundle;
+    wire [263:0]            sm_column;
+    wire [3:0]              sm_row_weight;
+
+    memc_gated_reg #(
+        .WIDTH     (BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_sm_bundle (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (wn_bundle),
+        .q       (sm_bundle)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (268)
+    ) u_sm_step (
+        .clk     (clk),
+        .load    (enable & wn_bundle[BUNDLE_READ]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({wn_column, wn_row_weight}),
+        .q       ({sm_column, sm_row_weight})
+    );
+
+    // ==================================================================
+    // Stage AC (t = 17+i): sums and holding banks
+    // ==================================================================
+
+    wire [335:0] sum;
+    wire [335:0] sum_next;
+    wire [191:0] rounded;
+
+    generate
+        for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_sum
+            for (colour = 0; colour < 3; colour = colour + 1) begin : g_colour
+                wire [13:0] base  = sm_bundle[BUNDLE_FIRST] ? 14'd32 : sum[112*colour + 14*pixel +: 14];
+                wire [13:0] total = base + sm_column[88*colour + 11*pixel +: 11] * sm_row_weight;
+
+                assign sum_next[112*colour + 14*pixel +: 14] = total;
+
+                // pixel p of a bank is {B, G, R} in bits 24p+23:24p
+                assign rounded[24*pixel + 8*colour +: 8] = total[13:6];
+            end
+        end
+    endgenerate
+
+    wire sm_read = sm_bundle[BUNDLE_READ];
+    wire sm_done = sm_read & sm_bundle[BUNDLE_LAST];
+
+    memc_gated_reg #(
+        .WIDTH (336)
+    ) u_sum (
+        .clk     (clk),
+        .load    (enable & sm_read),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (sum_next),
+        .q       (sum)
+    );
+
+    wire [191:0] bank_zero;
+    wire [191:0] bank_one;
+
+    memc_gated_reg #(
+        .WIDTH (192)
+    ) u_bank_zero (
+        .clk     (clk),
+        .load    (enable & sm_done & ~sm_bundle[BUNDLE_BANK]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (rounded),
+        .q       (bank_zero)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (192)
+    ) u_bank_one (
+        .clk     (clk),
+        .load    (enable & sm_done & sm_bundle[BUNDLE_BANK]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (rounded),
+        .q       (bank_one)
+    );
+
+    // ==================================================================
+    // Stages E1 to E3 (t = 18+i to 20+i), push at t = 20+i
+    // ==================================================================
+
+    // A segment's bank is complete by its first beat (last read + 4 <= 7
+    // cycles) and is not refilled before its last beat, because the next
+    // segment but one ends its reads at least three steps later.
+    wire [BUNDLE_WIDTH-1:0] ac_bundle;
+    wire [BUNDLE_WIDTH-1:0] e1_bundle;
+    wire [BUNDLE_WIDTH-1:0] e2_bundle;
+    wire [BUNDLE_WIDTH-1:0] e3_bundle;
+
+    memc_gated_reg #(
+        .WIDTH     (4*BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_beat_delay (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({sm_bundle, ac_bundle, e1_bundle, e2_bundle}),
+        .q       ({ac_bundle, e1_bundle, e2_bundle, e3_bundle})
+    );
+
+    wire [191:0] beat_bank = e3_bundle[BUNDLE_BANK] ? bank_one : bank_zero;
+    wire [1:0]   beat_slot = e3_bundle[BUNDLE_BEAT +: 2];
+    wire [47:0]  beat_data = beat_bank[48*beat_slot +: 48];
+    wire         beat_push = enable & e3_bundle[BUNDLE_VALID];
+
+    // ==================================================================
+    // Pixel skid buffer
+    // ==================================================================
+
+    // Two ungated entries, head first. The room flag is registered and
+    // only set while at most one entry is full, so a beat pushed in the
+    // next cycle always fits whatever the compositor does.
+    reg        head_valid;
+    reg [49:0] head_beat;
+    reg        tail_valid;
+    reg [49:0] tail_beat;
+    reg        room;
+
+    wire [49:0] push_beat = {e3_bundle[BUNDLE_TLAST], e3_bundle[BUNDLE_USER], beat_data};
+    wire        pop       = head_valid & pix_tready;
+
+    wire head_valid_next = tail_valid | (head_valid & ~pop) | beat_push;
+    wire tail_valid_next = (tail_valid & ~pop) | (beat_push & head_valid & ~(pop & ~tail_valid));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            head_valid <= 1'b0;
+            head_beat  <= 50'd0;
+            tail_valid <= 1'b0;
+            tail_beat  <= 50'd0;
+            room       <= 1'b0;
+        end else begin
+            head_valid <= head_valid_next;
+            tail_valid <= tail_valid_next;
+            room       <= ~tail_valid_next;
+
+            if (pop | ~head_valid) begin
+                if (tail_valid)
+                    head_beat <= tail_beat;
+                else if (beat_push)
+                    head_beat <= push_beat;
+            end
+
+            if (beat_push & tail_valid_next & ~(tail_valid & ~pop))
+                tail_beat <= push_beat;
+        end
+    end
+
+    assign pix_tdata  = head_beat[47:0];
+    assign pix_tuser  = head_beat[48];
+    assign pix_tlast  = head_beat[49];
+    assign pix_tvalid = head_valid;
+    assign pixel_room = room;
+
+    // ==================================================================
+    // Checks
+    // ==================================================================
+
+    wire [5:0] slot_reads;
+
+    memc_gated_reg #(
+        .WIDTH     (6),
+        .HAS_RESET (1)
+    ) u_slot_reads (
+        .clk     (clk),
+        .load    (enable & ((slot_cycle == 6'd0) | rd_read)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ((slot_cycle == 6'd0) ? {5'd0, rd_read} : slot_reads + 6'd1),
+        .q       (slot_reads)
+    );
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!beat_push || room)
+                else $error("render: beat pushed without room in the pixel skid buffer");
+            assert (!(beat_push && tail_valid && !pop))
+                else $error("render: pixel skid buffer overflow");
+            assert (!(enable && rd_read && (slot_reads >= 6'd32)))
+                else $error("render: more than 32 reads in one slot");
+            assert (!(enable && rd_read && (rgb_write_enable != 3'b000)))
+                else $error("render: RGB read and write in the same cycle");
+        end
+    end
+
+endmodule

@@ -1,0 +1,461 @@
+// ----------------------------------------------------------------------
+// memc_vector_store.v   Vector macro, word assembly and vector port
+// ----------------------------------------------------------------------
+
+module memc_vector_store (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        enable,
+    input  wire        scan_en,
+    input  wire [5:0]  slot_cycle,
+    input  wire        lead_in,
+    input  wire        search_slot,
+    input  wire        render_slot,
+    input  wire [8:0]  search_bx,
+    input  wire [7:0]  search_by,
+    input  wire        search_eye,
+    input  wire        render_eye,
+    input  wire [7:0]  render_row,
+    input  wire [8:0]  render_index,
+    input  wire [8:0]  width_blocks,
+    input  wire [7:0]  height_blocks,
+    input  wire [15:0] final_vector,
+    input  wire [13:0] final_sad,
+    output wire [15:0] upper_vector,
+    output wire [31:0] vec_tdata,
+    output wire        vec_tlast,
+    output wire        vec_tvalid,
+    output wire [63:0] render_vectors_top,
+    output wire [63:0] render_vectors_bottom
+);
+
+    // ==================================================================
+    // Macro schedule
+    // ==================================================================
+
+    // slot cycles of the macro accesses; the port registers load one
+    // cycle ahead of each access
+    localparam [5:0] PLAN_CYCLE        = 6'd0;
+    localparam [5:0] READ_TOP_CYCLE    = 6'd2;
+    localparam [5:0] READ_BOTTOM_CYCLE = 6'd3;
+    localparam [5:0] READ_UPPER_CYCLE  = 6'd4;
+    localparam [5:0] WRITE_CYCLE       = 6'd5;
+    localparam [5:0] LAST_CYCLE        = 6'd44;
+
+    // row mod 3 from base-4 digits, since 4 = 1 mod 3
+    function [1:0] residue3;
+        input [9:0] value;
+        reg   [3:0] digit_sum;
+        reg   [2:0] fold;
+        begin
+            digit_sum = {2'b00, value[1:0]} + {2'b00, value[3:2]} + {2'b00, value[5:4]}
+                      + {2'b00, value[7:6]} + {2'b00, value[9:8]};
+            fold = {1'b0, digit_sum[1:0]} + {1'b0, digit_sum[3:2]};
+            case (fold)
+                3'd0:    residue3 = 2'd0;
+                3'd1:    residue3 = 2'd1;
+                3'd2:    residue3 = 2'd2;
+                3'd3:    residue3 = 2'd0;
+                3'd4:    residue3 = 2'd1;
+                3'd5:    residue3 = 2'd2;
+                default: residue3 = 2'd0;
+            endcase
+        end
+    endfunction
+
+    // address 80 * (row mod 3) + word
+    function [7:0] store_address;
+        input [1:0] row_residue;
+        input [6:0] word;
+        begin
+            case (row_residue)
+                2'd0:    store_address = {1'b0, word};
+                2'd1:    store_address = 8'd80 + {1'b0, word};
+                default: store_address = 8'd160 + {1'b0, word};
+            endcase
+        end
+    endfunction
+
+    wire slot_end    = enable & (slot_cycle == LAST_CYCLE);
+    wire search_done = slot_end & search_slot;
+
+    wire [8:0] last_column = width_blocks - 9'd1;
+    wire [7:0] last_row    = height_blocks - 8'd1;
+
+    // ==================================================================
+    // Word assembly and write
+    // ==================================================================
+
+    wire [9:0] search_row         = (search_eye ? {2'b00, height_blocks} : 10'd0) + {2'b00, search_by};
+    wire [1:0] search_row_residue = residue3(search_row);
+    wire       search_last_column = search_bx == last_column;
+    wire       search_last_row    = search_by == last_row;
+
+    wire [63:0] store_word;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+            memc_gated_reg #(
+                .WIDTH (16)
+            ) u_lane (
+                .clk     (clk),
+                .load    (search_done & (search_bx[1:0] == lane)),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .d       (final_vector),
+                .q       (store_word[16*lane +: 16])
+            );
+        end
+    endgenerate
+
+    wire       word_complete = search_done & (search_bx[1:0] == 2'd3);
+    wire       write_pending;
+    wire [7:0] write_address;
+    wire       write_now     = enable & (slot_cycle == WRITE_CYCLE - 6'd1) & write_pending;
+
+    memc_gated_reg #(
+        .WIDTH (8)
+    ) u_write_address (
+        .clk     (clk),
+        .load    (word_complete),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (store_address(search_row_residue, search_bx[8:2])),
+        .q       (write_address)
+    );
+
+    memc_gated_reg #(
+        .WIDTH     (1),
+        .HAS_RESET (1)
+    ) u_write_pending (
+        .clk     (clk),
+        .load    (word_complete | write_now),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (word_complete),
+        .q       (write_pending)
+    );
+
+    // ==================================================================
+    // Upper vector for the search
+    // ==================================================================
+
+    // The word for the next block's candidate 3 is read in this slot and
+    // presented from t = 0 of the next one. The next block is in row 0 of
+    // an eye (vector zero) after the last block of a row 0 block or the
+    // last block of an eye.
+    wire        next_in_row_zero = search_last_column ? search_last_row : (search_by == 8'd0);
+    wire [8:0]  upper_column_raw = search_bx + 9'd2;
+    wire [8:0]  upper_column     = search_last_column ? 9'd1
+                                 : (upper_column_raw > last_column) ? last_column : upper_column_raw;
+    wire [1:0]  upper_row_residue = search_last_column ? search_row_residue
+                                  : (search_row_residue == 2'd0) ? 2'd2 : search_row_residue - 2'd1;
+
+    wire        upper_read_planned;
+    wire [7:0]  upper_address;
+    wire [1:0]  upper_lane;
+
+    memc_gated_reg #(
+        .WIDTH     (1),
+        .HAS_RESET (1)
+    ) u_upper_planned (
+        .clk     (clk),
+        .load    (enable & (slot_cycle == PLAN_CYCLE)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (search_slot & ~next_in_row_zero),
+        .q       (upper_read_planned)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (10)
+    ) u_upper_address (
+        .clk     (clk),
+        .load    (enable & (slot_cycle == PLAN_CYCLE) & search_slot),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({upper_column[1:0], store_address(upper_row_residue, upper_column[8:2])}),
+        .q       ({upper_lane, upper_address})
+    );
+
+    wire [63:0] ram_rdata;
+    wire [15:0] upper_next;
+
+    memc_gated_reg #(
+        .WIDTH (16)
+    ) u_upper_next (
+        .clk     (clk),
+        .load    (enable & (slot_cycle == READ_UPPER_CYCLE + 6'd1) & upper_read_planned),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (ram_rdata[16*upper_lane +: 16]),
+        .q       (upper_next)
+    );
+
+    memc_gated_reg #(
+        .WIDTH     (16),
+        .HAS_RESET (1)
+    ) u_upper_vector (
+        .clk     (clk),
+        .load    (slot_end & (lead_in | search_slot)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ((lead_in | next_in_row_zero) ? 16'd0 : upper_next),
+        .q       (upper_vector)
+    );
+
+    // ==================================================================
+    // Render window
+    // ==================================================================
+
+    // Each of the two block rows keeps two words (previous and current),
+    // enough for the three columns of a full cell row slot and the four of
+    // a half-height one. A word is read only when the window moves on.
+    wire       render_half_row = (render_row == 8'd0) | (render_row == height_blocks);
+    wire [7:0] top_row_in_eye    = (render_row == 8'd0) ? 8'd0 : render_row - 8'd1;
+    wire [7:0] bottom_row_in_eye = (render_row == height_blocks) ? last_row : render_row;
+    wire [9:0] eye_base          = render_eye ? {2'b00, height_blocks} : 10'd0;
+    wire [1:0] top_residue       = residue3(eye_base + {2'b00, top_row_in_eye});
+    wire [1:0] bottom_residue    = residue3(eye_base + {2'b00, bottom_row_in_eye});
+
+    // rightmost column of the slot, clamped
+    wire [9:0] right_column_raw = render_half_row ? {render_index, 1'b0} + 10'd2 : {1'b0, render_index} + 10'd1;
+    wire [6:0] window_word_next = (right_column_raw > {1'b0, last_column}) ? last_column[8:2] : right_column_raw[8:2];
+
+    wire [6:0] window_word;
+    wire       window_advance;
+    wire [7:0] top_address;
+    wire [7:0] bottom_address;
+
+    wire plan_render = enable & (slot_cycle == PLAN_CYCLE) & render_slot;
+
+    memc_gated_reg #(
+        .WIDTH     (1),
+        .HAS_RESET (1)
+    ) u_window_advance (
+        .clk     (clk),
+        .load    (enable & (slot_cycle == PLAN_CYCLE)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (render_slot & ((render_index == 9'd0) | (window_word_next != window_word))),
+        .q       (window_advance)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (23)
+    ) u_window_plan (
+        .clk     (clk),
+        .load    (plan_render),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({window_word_next,
+                   store_address(top_residue, window_word_next),
+                   store_address(bottom_residue, window_word_next)}),
+        .q       ({window_word, top_address, bottom_address})
+    );
+
+    // the renderer takes the selected vectors at t = 6
+    wire [63:0] top_previous;
+    wire [63:0] top_current;
+    wire [63:0] bottom_previous;
+    wire [63:0] bottom_current;
+
+    wire capture_top    = enable & (slot_cycle == READ_TOP_CYCLE + 6'd1) & window_advance;
+    wire capture_bottom = enable & (slot_cycle == READ_BOTTOM_CYCLE + 6'd1) & window_advance;
+
+    memc_gated_reg #(
+        .WIDTH (128)
+    ) u_top_window (
+        .clk     (clk),
+        .load    (capture_top),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({top_current, ram_rdata}),
+        .q       ({top_previous, top_current})
+    );
+
+    memc_gated_reg #(
+        .WIDTH (128)
+    ) u_bottom_window (
+        .clk     (clk),
+        .load    (capture_bottom),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({bottom_current, ram_rdata}),
+        .q       ({bottom_previous, bottom_current})
+    );
+
+    // Columns c0 .. c0+3 of the slot (c0 = j-1 in a full row, 2j-1 in a
+    // half-height row), clamped to the frame, as positions in the
+    // eight-vector window. Column k can only sit at positions k+1 to 7 (at
+    // most six choices), which keeps the selection small.
+    wire signed [10:0] first_column = render_half_row ? $signed({1'b0, render_index, 1'b0}) - 11'sd1
+                                                      : $signed({2'b00, render_index}) - 11'sd1;
+
+    wire [11:0] column_slot_next;
+    wire [11:0] column_slot;
+
+    genvar column;
+    generate
+        for (column = 0; column < 4; column = column + 1) begin : g_column_slot
+            localparam signed [10:0] OFFSET = column;
+
+            wire signed [10:0] column_raw     = first_column + OFFSET;
+            wire        [8:0]  column_clamped = (column_raw < 0) ? 9'd0
+                                              : (column_raw > $signed({2'b00, last_column})) ? last_column
+                                              : column_raw[8:0];
+
+            wire        [2:0]  position = {column_clamped[8:2] == window_word_next, column_clamped[1:0]};
+
+            // offset from the lowest reachable position, column + 1
+            assign column_slot_next[3*column +: 3] = (position > column) ? position - (column + 1) : 3'd0;
+        end
+    endgenerate
+
+    memc_gated_reg #(
+        .WIDTH (12)
+    ) u_column_slot (
+        .clk     (clk),
+        .load    (plan_render),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (column_slot_next),
+        .q       (column_slot)
+    );
+
+    // window position p is previous word lane p (p < 4) or current lane p-4
+    wire [127:0] top_pair    = {top_current, top_previous};
+    wire [127:0] bottom_pair = {bottom_current, bottom_previous};
+
+    generate
+        for (column = 0; column < 4; column = column + 1) begin : g_select
+            wire [2:0] offset = column_slot[3*column +: 3];
+
+            wire [16*(7-column)-1:0] top_reach    = top_pair[127:16*(column+1)];
+            wire [16*(7-column)-1:0] bottom_reach = bottom_pair[127:16*(column+1)];
+
+            assign render_vectors_top[16*column +: 16]    = top_reach[16*offset +: 16];
+            assign render_vectors_bottom[16*column +: 16] = bottom_reach[16*offset +: 16];
+        end
+    endgenerate
+
+    // ==================================================================
+    // Macro port
+    // ==================================================================
+
+    reg       ram_ce_next;
+    reg       ram_we_next;
+    reg [7:0] ram_addr_next;
+
+    always @(*) begin
+        ram_ce_next   = 1'b0;
+        ram_we_next   = 1'b0;
+        ram_addr_next = 8'd0;
+        case (slot_cycle)
+            READ_TOP_CYCLE - 6'd1: begin
+                ram_ce_next   = window_advance;
+                ram_addr_next = top_address;
+            end
+            READ_BOTTOM_CYCLE - 6'd1: begin
+                ram_ce_next   = window_advance;
+                ram_addr_next = bottom_address;
+            end
+            READ_UPPER_CYCLE - 6'd1: begin
+                ram_ce_next   = upper_read_planned;
+                ram_addr_next = upper_address;
+            end
+            WRITE_CYCLE - 6'd1: begin
+                ram_ce_next   = write_pending;
+                ram_we_next   = write_pending;
+                ram_addr_next = write_address;
+            end
+            default: begin
+                ram_ce_next   = 1'b0;
+            end
+        endcase
+    end
+
+    wire       ram_ce;
+    wire       ram_we;
+    wire [7:0] ram_addr;
+
+    memc_gated_reg #(
+        .WIDTH     (2),
+        .HAS_RESET (1)
+    ) u_ram_control (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({ram_we_next, ram_ce_next}),
+        .q       ({ram_we, ram_ce})
+    );
+
+    memc_gated_reg #(
+        .WIDTH (8)
+    ) u_ram_addr (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (ram_addr_next),
+        .q       (ram_addr)
+    );
+
+    memc_sram_256x64 u_ram (
+        .clk          (clk),
+        .clock_enable (enable & ~rst),
+        .scan_en      (scan_en),
+        .ce           (ram_ce),
+        .we           (ram_we),
+        .addr         (ram_addr),
+        .wdata        (store_word),
+        .rdata        (ram_rdata)
+    );
+
+    // ==================================================================
+    // Vector port
+    // ==================================================================
+
+    memc_gated_reg #(
+        .WIDTH     (33),
+        .HAS_RESET (1)
+    ) u_vector_word (
+        .clk     (clk),
+        .load    (search_done),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({search_last_column & search_last_row, 1'b0, search_eye, final_sad, final_vector}),
+        .q       ({vec_tlast, vec_tdata})
+    );
+
+    // valid is ungated so that a stall never repeats a word
+    reg vector_valid;
+
+    always @(posedge clk) begin
+        if (rst)
+            vector_valid <= 1'b0;
+        else
+            vector_valid <= search_done;
+    end
+
+    assign vec_tvalid = vector_valid;
+
+    // ==================================================================
+    // Checks
+    // ==================================================================
+
+    always @(posedge clk) begin
+        if (!rst && enable) begin
+            assert (!(word_complete && write_pending))
+                else $error("vector store: word completed while the previous write is pending");
+            assert (!(ram_ce && !ram_we) || (slot_cycle == READ_TOP_CYCLE) || (slot_cycle == READ_BOTTOM_CYCLE)
+                    || (slot_cycle == READ_UPPER_CYCLE))
+                else $error("vector store: read outside its slot cycles");
+            assert (!(ram_ce && ram_we) || (slot_cycle == WRITE_CYCLE))
+                else $error("vector store: write outside its slot cycle");
+        end
+    end
+
+endmodule
