@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module poteau_memc #(
-    parameter REFINE_LANES = 8
+    parameter REFINE_LANES = 4
 ) (
     input  wire         core_clk,
     input  wire         cfg_clk,
