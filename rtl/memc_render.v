@@ -124,30 +124,51 @@ module memc_render (
     wire       first_slot = render_index == 9'd0;
     wire       last_slot  = render_index == last_index;
 
-    // rowbase mod 4 = (rho mod 4) * (NG mod 4), NG = floor((BW - 1) / 3) + 1
-    wire [8:0]  width_less_one = width_blocks - 9'd1;
-    wire [17:0] third_product  = width_less_one * 9'd171;
-    wire [1:0]  groups_per_row = third_product[10:9] + 2'd1;
-    wire [1:0]  render_row_mod = (render_eye ? height_blocks[1:0] + 2'd1 : 2'd0) + render_row[1:0];
-    wire [3:0]  group_product  = groups_per_row * render_row_mod;
+    // rowbase mod 4 = (rho mod 4) * (NG mod 4), NG = ceil((BW - 1) / 3).
+    // The last segment start W-8 reads word floor((BW - 2) / 3) of the
+    // row, at byte 8 * (((BW - 2) mod 3) + 1); floor(x / 3) is taken as
+    // (x * 171) >> 9, exact below 512.
+    wire [8:0]  width_plus_one = width_blocks + 9'd1;
+    wire [8:0]  width_less_two = width_blocks - 9'd2;
+    wire [17:0] groups_product = width_plus_one * 9'd171;
+    wire [17:0] edge_product   = width_less_two * 9'd171;
+    wire [1:0]  groups_next    = groups_product[10:9];
+    wire [1:0]  edge_word_next = edge_product[10:9];
+    wire [1:0]  edge_span_next = residue3(width_less_two) + 2'd1;
+    wire [7:0]  last_row       = height_blocks - 8'd1;
+    wire [11:0] x_limit_next   = {width_blocks, 3'b000} - 12'd8;
+    wire [10:0] y_limit_next   = {last_row, 3'b111};
 
-    wire [11:0] x_limit_next = {width_blocks, 3'b000} - 12'd8;
-    wire [7:0]  last_row     = height_blocks - 8'd1;
-    wire [10:0] y_limit_next = {last_row, 3'b111};
-
-    wire [1:0]  group_base;
+    wire [1:0]  groups_per_row;
+    wire [1:0]  edge_word;
+    wire [1:0]  edge_span;
     wire [11:0] x_limit;
     wire [10:0] y_limit;
 
     memc_gated_reg #(
-        .WIDTH (25)
-    ) u_slot_constants (
+        .WIDTH (29)
+    ) u_frame_constants (
+        .clk     (clk),
+        .load    (enable & render_slot & (slot_cycle == SETUP_CYCLE - 6'd1)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({groups_next, edge_word_next, edge_span_next, x_limit_next, y_limit_next}),
+        .q       ({groups_per_row, edge_word, edge_span, x_limit, y_limit})
+    );
+
+    wire [1:0] render_row_mod = (render_eye ? height_blocks[1:0] + 2'd1 : 2'd0) + render_row[1:0];
+    wire [3:0] group_product  = groups_per_row * render_row_mod;
+    wire [1:0] group_base;
+
+    memc_gated_reg #(
+        .WIDTH (2)
+    ) u_group_base (
         .clk     (clk),
         .load    (enable & render_slot & (slot_cycle == SETUP_CYCLE)),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({group_product[1:0], x_limit_next, y_limit_next}),
-        .q       ({group_base, x_limit, y_limit})
+        .d       (group_product[1:0]),
+        .q       (group_base)
     );
 
     // displacements of the slot's eight blocks, top row first
@@ -155,6 +176,8 @@ module memc_render (
     wire [71:0] delta;
 
     genvar block;
+    genvar pixel;
+    genvar colour;
     generate
         for (block = 0; block < 8; block = block + 1) begin : g_delta
             wire [15:0] vector = (block < 4) ? render_vectors_top[16*(block % 4) +: 16]
@@ -190,8 +213,8 @@ module memc_render (
     wire [4:0] step        = step_offset[4:0];
     wire [4:0] step_late   = step - 5'd8;
 
-    wire [9:0] column_single    = {1'b0, render_index};
-    wire [9:0] column_double    = {render_index, 1'b0};
+    wire [9:0] column_single = {1'b0, render_index};
+    wire [9:0] column_double = {render_index, 1'b0};
 
     reg        decode_border;
     reg [1:0]  decode_relative;
@@ -415,18 +438,20 @@ module memc_render (
     // Stage A2 (t = 12+i): clamp, word and offsets
     // ==================================================================
 
-    // word = floor(xc / 24) with xc = clamp(xs, 0, W-8); the read keeps
-    // bytes 8*(xc/8 mod 3) to +14 of the word and each pixel then takes
-    // byte clamp(xs + p, 0, W-1) - 8*floor(xc/8) of those
-    wire        a1_x_low  = a1_x[12];
-    wire        a1_x_high = !a1_x[12] && (a1_x[11:0] > x_limit);
-    wire [11:0] a1_x_clamped = a1_x_low ? 12'd0 : a1_x_high ? x_limit : a1_x[11:0];
-    wire [8:0]  a1_eighth   = a1_x_clamped[11:3];
-    wire [17:0] a1_product  = a1_eighth * 9'd171;
-    wire [1:0]  a1_word     = a1_product[10:9];
-    wire [1:0]  a1_span     = residue3(a1_eighth);
-    wire [12:0] a1_offset_wide = a1_x - {1'b0, a1_eighth, 3'b000};
-    wire [4:0]  a1_offset   = a1_offset_wide[4:0];
+    // The word is min(floor(xc / 24), NG-1) with xc = clamp(xs, 0, W-8).
+    // The read keeps bytes 8*s to 8*s+14 of it (s = xc/8 - 3*word), and
+    // f = xs - xc + 8*s is the offset of the segment start in those. From
+    // W-8 on the frame's edge word is used, so the division runs beside
+    // the compare.
+    wire        a1_x_low       = a1_x[12];
+    wire        a1_x_high      = !a1_x[12] && (a1_x[11:0] >= x_limit);
+    wire [8:0]  a1_eighth      = a1_x[11:3];
+    wire [17:0] a1_product     = a1_eighth * 9'd171;
+    wire [12:0] a1_edge_offset = a1_x - {1'b0, x_limit};
+
+    wire [1:0]  a1_word   = a1_x_low ? 2'd0 : a1_x_high ? edge_word : a1_product[10:9];
+    wire [1:0]  a1_span   = a1_x_low ? 2'd0 : a1_x_high ? edge_span : residue3(a1_eighth);
+    wire [4:0]  a1_offset = a1_x_low ? a1_x[4:0] : a1_x_high ? a1_edge_offset[4:0] : {2'b00, a1_x[2:0]};
 
     wire        a1_y_low  = a1_y[11];
     wire        a1_y_high = !a1_y[11] && (a1_y[10:0] > y_limit);
@@ -465,32 +490,24 @@ module memc_render (
     );
 
     // ==================================================================
-    // Stage RD (t = 13+i): read address, pixel byte indices
+    // Stage RD (t = 13+i): read address, byte shift
     // ==================================================================
 
     wire [1:0] a2_group   = group_base + a2_word;
     wire [5:0] a2_address = {a2_line, a2_group};
 
-    wire [31:0] a2_index;
-
-    genvar pixel;
-    generate
-        for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_index
-            localparam signed [5:0] LANE = pixel;
-
-            wire signed [5:0] position = $signed({a2_offset[4], a2_offset}) + LANE;
-            wire        [3:0] ceiling  = a2_x_high ? 4'd7 : 4'd14;
-
-            assign a2_index[4*pixel +: 4] = (position < 0) ? 4'd0
-                                          : (position > $signed({2'b00, ceiling})) ? ceiling
-                                          : position[3:0];
-        end
-    endgenerate
+    // Pixel p takes byte f+p of the window extended by eight copies of
+    // byte 0 below it. From W-8 on, bytes 8 to 14 are replaced by byte 7
+    // (pixel W-1), so an offset beyond 7 can be held at 7.
+    wire [4:0] a2_offset_held = (a2_x_high && (a2_offset > 5'd7)) ? 5'd7 : a2_offset;
+    wire [4:0] a2_shift_wide  = a2_offset_held + 5'd8;
+    wire [3:0] a2_shift       = a2_shift_wide[3:0];
 
     wire [BUNDLE_WIDTH-1:0] rd_bundle;
     wire [5:0]              rd_address;
     wire [1:0]              rd_span;
-    wire [31:0]             rd_index;
+    wire [3:0]              rd_shift;
+    wire                    rd_x_high;
     wire [1:0]              rd_horizontal;
     wire [3:0]              rd_row_weight;
 
@@ -507,27 +524,26 @@ module memc_render (
     );
 
     memc_gated_reg #(
-        .WIDTH (46)
+        .WIDTH (19)
     ) u_rd_step (
         .clk     (clk),
         .load    (enable & a2_bundle[BUNDLE_READ]),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({a2_address, a2_span, a2_index, a2_horizontal, a2_row_weight}),
-        .q       ({rd_address, rd_span, rd_index, rd_horizontal, rd_row_weight})
+        .d       ({a2_address, a2_span, a2_shift, a2_x_high, a2_horizontal, a2_row_weight}),
+        .q       ({rd_address, rd_span, rd_shift, rd_x_high, rd_horizontal, rd_row_weight})
     );
 
     // ==================================================================
     // RGB macros
     // ==================================================================
 
-    wire        rd_read = rd_bundle[BUNDLE_READ];
+    wire         rd_read = rd_bundle[BUNDLE_READ];
     wire [767:0] ram_rdata;
 
     wire [17:0]  write_address = {rgb_write_address_b, rgb_write_address_g, rgb_write_address_r};
     wire [767:0] write_data    = {rgb_write_data_b, rgb_write_data_g, rgb_write_data_r};
 
-    genvar colour;
     generate
         for (colour = 0; colour < 3; colour = colour + 1) begin : g_ram
             memc_sram_64x256 u_ram (
@@ -549,7 +565,8 @@ module memc_render (
 
     wire [BUNDLE_WIDTH-1:0] dt_bundle;
     wire [1:0]              dt_span;
-    wire [31:0]             dt_index;
+    wire [3:0]              dt_shift;
+    wire                    dt_x_high;
     wire [1:0]              dt_horizontal;
     wire [3:0]              dt_row_weight;
 
@@ -566,14 +583,14 @@ module memc_render (
     );
 
     memc_gated_reg #(
-        .WIDTH (40)
+        .WIDTH (13)
     ) u_dt_step (
         .clk     (clk),
         .load    (enable & rd_read),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({rd_span, rd_index, rd_horizontal, rd_row_weight}),
-        .q       ({dt_span, dt_index, dt_horizontal, dt_row_weight})
+        .d       ({rd_span, rd_shift, rd_x_high, rd_horizontal, rd_row_weight}),
+        .q       ({dt_span, dt_shift, dt_x_high, dt_horizontal, dt_row_weight})
     );
 
     wire [359:0] dt_window;
@@ -582,19 +599,24 @@ module memc_render (
         for (colour = 0; colour < 3; colour = colour + 1) begin : g_window
             wire [255:0] word = ram_rdata[256*colour +: 256];
 
-            assign dt_window[120*colour +: 120] = (dt_span == 2'd0) ? word[119:0]
-                                                : (dt_span == 2'd1) ? word[183:64]
-                                                : word[247:128];
+            // span 3 only occurs at the frame edge, where bytes 8 to 14 are unused
+            wire [119:0] bytes = (dt_span == 2'd0) ? word[119:0]
+                               : (dt_span == 2'd1) ? word[183:64]
+                               : (dt_span == 2'd2) ? word[247:128]
+                               : {56'd0, word[255:192]};
+
+            // from W-8 on byte 7 is pixel W-1, so it stands in for 8 to 14
+            assign dt_window[120*colour +: 120] = dt_x_high ? {{7{bytes[63:56]}}, bytes[63:0]} : bytes;
         end
     endgenerate
 
     // ==================================================================
-    // Stage WN (t = 15+i): 15-byte window, pixel weights
+    // Stage WN (t = 15+i): 15-byte window, column factor
     // ==================================================================
 
     wire [BUNDLE_WIDTH-1:0] wn_bundle;
     wire [359:0]            wn_window;
-    wire [31:0]             wn_index;
+    wire [3:0]              wn_shift;
     wire [1:0]              wn_horizontal;
     wire [3:0]              wn_row_weight;
 
@@ -611,22 +633,31 @@ module memc_render (
     );
 
     memc_gated_reg #(
-        .WIDTH (398)
+        .WIDTH (370)
     ) u_wn_step (
         .clk     (clk),
         .load    (enable & dt_bundle[BUNDLE_READ]),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({dt_window, dt_index, dt_horizontal, dt_row_weight}),
-        .q       ({wn_window, wn_index, wn_horizontal, wn_row_weight})
+        .d       ({dt_window, dt_shift, dt_horizontal, dt_row_weight}),
+        .q       ({wn_window, wn_shift, wn_horizontal, wn_row_weight})
     );
 
     // Each pixel's weight w[i] * w[j] is applied in two steps: the column
     // factor (w[p], w[p+8] or the merged 8) as a constant multiple here,
     // then the row factor in the sum.
+    wire [191:0] wn_sample;
     wire [263:0] wn_column;
 
     generate
+        for (colour = 0; colour < 3; colour = colour + 1) begin : g_extract
+            wire [119:0] bytes    = wn_window[120*colour +: 120];
+            wire [183:0] extended = {bytes, {8{bytes[7:0]}}};
+            wire [183:0] shifted  = extended >> {wn_shift, 3'b000};
+
+            assign wn_sample[64*colour +: 64] = shifted[63:0];
+        end
+
         for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_sample
             localparam [3:0] LANE = pixel;
             localparam [3:0] RIGHT_WEIGHT = (LANE == 4'd0) ? 4'd1 : (LANE == 4'd1) ? 4'd2
@@ -634,13 +665,10 @@ module memc_render (
                                           : (LANE == 4'd6) ? 4'd6 : (LANE == 4'd7) ? 4'd7 : 4'd4;
             localparam [3:0] LEFT_WEIGHT  = 4'd8 - RIGHT_WEIGHT;
 
-            wire [3:0] index = wn_index[4*pixel +: 4];
-
             for (colour = 0; colour < 3; colour = colour + 1) begin : g_colour
-                wire [119:0] bytes  = wn_window[120*colour +: 120];
-                wire [7:0]   sample = bytes[8*index +: 8];
-                wire [10:0]  right  = sample * RIGHT_WEIGHT;
-                wire [10:0]  left   = sample * LEFT_WEIGHT;
+                wire [7:0]  sample = wn_sample[64*colour + 8*pixel +: 8];
+                wire [10:0] right  = sample * RIGHT_WEIGHT;
+                wire [10:0] left   = sample * LEFT_WEIGHT;
 
                 assign wn_column[88*colour + 11*pixel +: 11] = (wn_horizontal == SIDE_MERGED) ? {sample, 3'b000}
                                                              : (wn_horizontal == SIDE_SECOND) ? right
@@ -691,8 +719,15 @@ module memc_render (
     generate
         for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_sum
             for (colour = 0; colour < 3; colour = colour + 1) begin : g_colour
-                wire [13:0] base  = sm_bundle[BUNDLE_FIRST] ? 14'd32 : sum[112*colour + 14*pixel +: 14];
-                wire [13:0] total = base + sm_column[88*colour + 11*pixel +: 11] * sm_row_weight;
+                wire [10:0] column = sm_column[88*colour + 11*pixel +: 11];
+                wire [13:0] base   = sm_bundle[BUNDLE_FIRST] ? 14'd32 : sum[112*colour + 14*pixel +: 14];
+
+                // the row factor is 1 to 8, so eight shares a term with one
+                wire [13:0] term_one  = sm_row_weight[3] ? {column, 3'b000}
+                                      : sm_row_weight[0] ? {3'b000, column} : 14'd0;
+                wire [13:0] term_two  = sm_row_weight[1] ? {2'b00, column, 1'b0} : 14'd0;
+                wire [13:0] term_four = sm_row_weight[2] ? {1'b0, column, 2'b00} : 14'd0;
+                wire [13:0] total     = base + term_one + term_two + term_four;
 
                 assign sum_next[112*colour + 14*pixel +: 14] = total;
 
@@ -765,10 +800,10 @@ module memc_render (
         .q       ({ac_bundle, e1_bundle, e2_bundle, e3_bundle})
     );
 
-    wire [191:0] beat_bank = e3_bundle[BUNDLE_BANK] ? bank_one : bank_zero;
-    wire [1:0]   beat_slot = e3_bundle[BUNDLE_BEAT +: 2];
-    wire [47:0]  beat_data = beat_bank[48*beat_slot +: 48];
-    wire         beat_push = enable & e3_bundle[BUNDLE_VALID];
+    wire [191:0] beat_bank  = e3_bundle[BUNDLE_BANK] ? bank_one : bank_zero;
+    wire [1:0]   beat_index = e3_bundle[BUNDLE_BEAT +: 2];
+    wire [47:0]  beat_data  = beat_bank[48*beat_index +: 48];
+    wire         beat_push  = enable & e3_bundle[BUNDLE_VALID];
 
     // ==================================================================
     // Pixel skid buffer

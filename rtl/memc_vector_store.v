@@ -30,16 +30,17 @@ module memc_vector_store (
 );
 
     // ==================================================================
-    // Macro schedule
+    // Schedule
     // ==================================================================
 
-    // slot cycles of the macro accesses; the port registers load one
-    // cycle ahead of each access
+    // Slot cycles of the plan and of the macro accesses. The macro port
+    // registers load in the cycle before each access.
     localparam [5:0] PLAN_CYCLE        = 6'd0;
-    localparam [5:0] READ_TOP_CYCLE    = 6'd2;
-    localparam [5:0] READ_BOTTOM_CYCLE = 6'd3;
-    localparam [5:0] READ_UPPER_CYCLE  = 6'd4;
-    localparam [5:0] WRITE_CYCLE       = 6'd5;
+    localparam [5:0] ADDRESS_CYCLE     = 6'd1;
+    localparam [5:0] READ_TOP_CYCLE    = 6'd3;
+    localparam [5:0] READ_BOTTOM_CYCLE = 6'd4;
+    localparam [5:0] READ_UPPER_CYCLE  = 6'd5;
+    localparam [5:0] WRITE_CYCLE       = 6'd6;
     localparam [5:0] LAST_CYCLE        = 6'd44;
 
     // row mod 3 from base-4 digits, since 4 = 1 mod 3
@@ -82,8 +83,10 @@ module memc_vector_store (
     wire [8:0] last_column = width_blocks - 9'd1;
     wire [7:0] last_row    = height_blocks - 8'd1;
 
+    wire [63:0] ram_rdata;
+
     // ==================================================================
-    // Word assembly and write
+    // Word assembly
     // ==================================================================
 
     wire [9:0] search_row         = (search_eye ? {2'b00, height_blocks} : 10'd0) + {2'b00, search_by};
@@ -109,20 +112,22 @@ module memc_vector_store (
         end
     endgenerate
 
+    // the full word is written in the next slot
     wire       word_complete = search_done & (search_bx[1:0] == 2'd3);
     wire       write_pending;
-    wire [7:0] write_address;
-    wire       write_now     = enable & (slot_cycle == WRITE_CYCLE - 6'd1) & write_pending;
+    wire [1:0] write_residue;
+    wire [6:0] write_word;
+    wire       write_due     = enable & (slot_cycle == WRITE_CYCLE - 6'd1) & write_pending;
 
     memc_gated_reg #(
-        .WIDTH (8)
-    ) u_write_address (
+        .WIDTH (9)
+    ) u_write_word (
         .clk     (clk),
         .load    (word_complete),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       (store_address(search_row_residue, search_bx[8:2])),
-        .q       (write_address)
+        .d       ({search_row_residue, search_bx[8:2]}),
+        .q       ({write_residue, write_word})
     );
 
     memc_gated_reg #(
@@ -130,7 +135,7 @@ module memc_vector_store (
         .HAS_RESET (1)
     ) u_write_pending (
         .clk     (clk),
-        .load    (word_complete | write_now),
+        .load    (word_complete | write_due),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (word_complete),
@@ -142,19 +147,20 @@ module memc_vector_store (
     // ==================================================================
 
     // The word for the next block's candidate 3 is read in this slot and
-    // presented from t = 0 of the next one. The next block is in row 0 of
-    // an eye (vector zero) after the last block of a row 0 block or the
-    // last block of an eye.
-    wire        next_in_row_zero = search_last_column ? search_last_row : (search_by == 8'd0);
-    wire [8:0]  upper_column_raw = search_bx + 9'd2;
-    wire [8:0]  upper_column     = search_last_column ? 9'd1
+    // presented from t = 0 of the next one. The next block lies in row 0
+    // of an eye, which has no upper vector, after a block of row 0 other
+    // than the last one and after the last block of an eye.
+    wire       next_in_row_zero  = search_last_column ? search_last_row : (search_by == 8'd0);
+    wire [8:0] upper_column_raw  = search_bx + 9'd2;
+    wire [8:0] upper_column      = search_last_column ? 9'd1
                                  : (upper_column_raw > last_column) ? last_column : upper_column_raw;
-    wire [1:0]  upper_row_residue = search_last_column ? search_row_residue
-                                  : (search_row_residue == 2'd0) ? 2'd2 : search_row_residue - 2'd1;
+    wire [1:0] upper_row_residue = search_last_column ? search_row_residue
+                                 : (search_row_residue == 2'd0) ? 2'd2 : search_row_residue - 2'd1;
 
-    wire        upper_read_planned;
-    wire [7:0]  upper_address;
-    wire [1:0]  upper_lane;
+    wire       upper_planned;
+    wire [1:0] upper_residue;
+    wire [6:0] upper_word;
+    wire [1:0] upper_lane;
 
     memc_gated_reg #(
         .WIDTH     (1),
@@ -165,28 +171,27 @@ module memc_vector_store (
         .rst     (rst),
         .scan_en (scan_en),
         .d       (search_slot & ~next_in_row_zero),
-        .q       (upper_read_planned)
+        .q       (upper_planned)
     );
 
     memc_gated_reg #(
-        .WIDTH (10)
-    ) u_upper_address (
+        .WIDTH (11)
+    ) u_upper_plan (
         .clk     (clk),
         .load    (enable & (slot_cycle == PLAN_CYCLE) & search_slot),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({upper_column[1:0], store_address(upper_row_residue, upper_column[8:2])}),
-        .q       ({upper_lane, upper_address})
+        .d       ({upper_row_residue, upper_column}),
+        .q       ({upper_residue, upper_word, upper_lane})
     );
 
-    wire [63:0] ram_rdata;
     wire [15:0] upper_next;
 
     memc_gated_reg #(
         .WIDTH (16)
     ) u_upper_next (
         .clk     (clk),
-        .load    (enable & (slot_cycle == READ_UPPER_CYCLE + 6'd1) & upper_read_planned),
+        .load    (enable & (slot_cycle == READ_UPPER_CYCLE + 6'd1) & upper_planned),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (ram_rdata[16*upper_lane +: 16]),
@@ -206,29 +211,30 @@ module memc_vector_store (
     );
 
     // ==================================================================
-    // Render window
+    // Render window plan
     // ==================================================================
 
     // Each of the two block rows keeps two words (previous and current),
     // enough for the three columns of a full cell row slot and the four of
     // a half-height one. A word is read only when the window moves on.
-    wire       render_half_row = (render_row == 8'd0) | (render_row == height_blocks);
+    wire       render_half_row   = (render_row == 8'd0) | (render_row == height_blocks);
     wire [7:0] top_row_in_eye    = (render_row == 8'd0) ? 8'd0 : render_row - 8'd1;
     wire [7:0] bottom_row_in_eye = (render_row == height_blocks) ? last_row : render_row;
     wire [9:0] eye_base          = render_eye ? {2'b00, height_blocks} : 10'd0;
-    wire [1:0] top_residue       = residue3(eye_base + {2'b00, top_row_in_eye});
-    wire [1:0] bottom_residue    = residue3(eye_base + {2'b00, bottom_row_in_eye});
 
     // rightmost column of the slot, clamped
     wire [9:0] right_column_raw = render_half_row ? {render_index, 1'b0} + 10'd2 : {1'b0, render_index} + 10'd1;
     wire [6:0] window_word_next = (right_column_raw > {1'b0, last_column}) ? last_column[8:2] : right_column_raw[8:2];
 
-    wire [6:0] window_word;
-    wire       window_advance;
-    wire [7:0] top_address;
-    wire [7:0] bottom_address;
+    // columns c0 .. c0+3 of the slot start at c0 = j-1 (full row) or 2j-1
+    wire signed [10:0] first_column_next = render_half_row ? $signed({1'b0, render_index, 1'b0}) - 11'sd1
+                                                           : $signed({2'b00, render_index}) - 11'sd1;
 
-    wire plan_render = enable & (slot_cycle == PLAN_CYCLE) & render_slot;
+    wire        [6:0]  window_word;
+    wire               window_advance;
+    wire signed [10:0] first_column;
+    wire        [9:0]  top_row;
+    wire        [9:0]  bottom_row;
 
     memc_gated_reg #(
         .WIDTH     (1),
@@ -243,19 +249,56 @@ module memc_vector_store (
     );
 
     memc_gated_reg #(
-        .WIDTH (23)
+        .WIDTH (38)
     ) u_window_plan (
         .clk     (clk),
-        .load    (plan_render),
+        .load    (enable & (slot_cycle == PLAN_CYCLE) & render_slot),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({window_word_next,
-                   store_address(top_residue, window_word_next),
-                   store_address(bottom_residue, window_word_next)}),
-        .q       ({window_word, top_address, bottom_address})
+        .d       ({window_word_next, first_column_next,
+                   eye_base + {2'b00, top_row_in_eye}, eye_base + {2'b00, bottom_row_in_eye}}),
+        .q       ({window_word, first_column, top_row, bottom_row})
     );
 
-    // the renderer takes the selected vectors at t = 6
+    // Columns clamped to the frame, as positions in the eight-vector
+    // window. Column k can only sit at positions k+1 to 7 (at most six
+    // choices), which keeps the selection small.
+    wire [11:0] column_slot_next;
+    wire [11:0] column_slot;
+    wire [1:0]  top_residue;
+    wire [1:0]  bottom_residue;
+
+    genvar column;
+    generate
+        for (column = 0; column < 4; column = column + 1) begin : g_column_slot
+            localparam signed [10:0] OFFSET = column;
+
+            wire signed [10:0] column_raw     = first_column + OFFSET;
+            wire        [8:0]  column_clamped = (column_raw < 0) ? 9'd0
+                                              : (column_raw >= $signed({2'b00, width_blocks})) ? last_column
+                                              : column_raw[8:0];
+            wire        [2:0]  position       = {column_clamped[8:2] == window_word, column_clamped[1:0]};
+
+            // offset from the lowest reachable position, column + 1
+            assign column_slot_next[3*column +: 3] = (position > column) ? position - (column + 1) : 3'd0;
+        end
+    endgenerate
+
+    memc_gated_reg #(
+        .WIDTH (16)
+    ) u_column_slot (
+        .clk     (clk),
+        .load    (enable & (slot_cycle == ADDRESS_CYCLE) & render_slot),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({column_slot_next, residue3(top_row), residue3(bottom_row)}),
+        .q       ({column_slot, top_residue, bottom_residue})
+    );
+
+    // ==================================================================
+    // Render window
+    // ==================================================================
+
     wire [63:0] top_previous;
     wire [63:0] top_current;
     wire [63:0] bottom_previous;
@@ -265,66 +308,52 @@ module memc_vector_store (
     wire capture_bottom = enable & (slot_cycle == READ_BOTTOM_CYCLE + 6'd1) & window_advance;
 
     memc_gated_reg #(
-        .WIDTH (128)
-    ) u_top_window (
+        .WIDTH (64)
+    ) u_top_previous (
         .clk     (clk),
         .load    (capture_top),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({top_current, ram_rdata}),
-        .q       ({top_previous, top_current})
+        .d       (top_current),
+        .q       (top_previous)
     );
 
     memc_gated_reg #(
-        .WIDTH (128)
-    ) u_bottom_window (
+        .WIDTH (64)
+    ) u_top_current (
+        .clk     (clk),
+        .load    (capture_top),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (ram_rdata),
+        .q       (top_current)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (64)
+    ) u_bottom_previous (
         .clk     (clk),
         .load    (capture_bottom),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({bottom_current, ram_rdata}),
-        .q       ({bottom_previous, bottom_current})
+        .d       (bottom_current),
+        .q       (bottom_previous)
     );
-
-    // Columns c0 .. c0+3 of the slot (c0 = j-1 in a full row, 2j-1 in a
-    // half-height row), clamped to the frame, as positions in the
-    // eight-vector window. Column k can only sit at positions k+1 to 7 (at
-    // most six choices), which keeps the selection small.
-    wire signed [10:0] first_column = render_half_row ? $signed({1'b0, render_index, 1'b0}) - 11'sd1
-                                                      : $signed({2'b00, render_index}) - 11'sd1;
-
-    wire [11:0] column_slot_next;
-    wire [11:0] column_slot;
-
-    genvar column;
-    generate
-        for (column = 0; column < 4; column = column + 1) begin : g_column_slot
-            localparam signed [10:0] OFFSET = column;
-
-            wire signed [10:0] column_raw     = first_column + OFFSET;
-            wire        [8:0]  column_clamped = (column_raw < 0) ? 9'd0
-                                              : (column_raw > $signed({2'b00, last_column})) ? last_column
-                                              : column_raw[8:0];
-
-            wire        [2:0]  position = {column_clamped[8:2] == window_word_next, column_clamped[1:0]};
-
-            // offset from the lowest reachable position, column + 1
-            assign column_slot_next[3*column +: 3] = (position > column) ? position - (column + 1) : 3'd0;
-        end
-    endgenerate
 
     memc_gated_reg #(
-        .WIDTH (12)
-    ) u_column_slot (
+        .WIDTH (64)
+    ) u_bottom_current (
         .clk     (clk),
-        .load    (plan_render),
+        .load    (capture_bottom),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       (column_slot_next),
-        .q       (column_slot)
+        .d       (ram_rdata),
+        .q       (bottom_current)
     );
 
-    // window position p is previous word lane p (p < 4) or current lane p-4
+    // The selection is left unregistered: both words are in place from
+    // t = 6, where the renderer registers the rounded displacements.
+    // Window position p is previous lane p (p < 4) or current lane p-4.
     wire [127:0] top_pair    = {top_current, top_previous};
     wire [127:0] bottom_pair = {bottom_current, bottom_previous};
 
@@ -355,23 +384,23 @@ module memc_vector_store (
         case (slot_cycle)
             READ_TOP_CYCLE - 6'd1: begin
                 ram_ce_next   = window_advance;
-                ram_addr_next = top_address;
+                ram_addr_next = store_address(top_residue, window_word);
             end
             READ_BOTTOM_CYCLE - 6'd1: begin
                 ram_ce_next   = window_advance;
-                ram_addr_next = bottom_address;
+                ram_addr_next = store_address(bottom_residue, window_word);
             end
             READ_UPPER_CYCLE - 6'd1: begin
-                ram_ce_next   = upper_read_planned;
-                ram_addr_next = upper_address;
+                ram_ce_next   = upper_planned;
+                ram_addr_next = store_address(upper_residue, upper_word);
             end
             WRITE_CYCLE - 6'd1: begin
                 ram_ce_next   = write_pending;
                 ram_we_next   = write_pending;
-                ram_addr_next = write_address;
+                ram_addr_next = store_address(write_residue, write_word);
             end
             default: begin
-                ram_ce_next   = 1'b0;
+                ram_ce_next = 1'b0;
             end
         endcase
     end
@@ -396,7 +425,7 @@ module memc_vector_store (
         .WIDTH (8)
     ) u_ram_addr (
         .clk     (clk),
-        .load    (enable),
+        .load    (enable & ram_ce_next),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (ram_addr_next),
@@ -430,7 +459,7 @@ module memc_vector_store (
         .q       ({vec_tlast, vec_tdata})
     );
 
-    // valid is ungated so that a stall never repeats a word
+    // valid is ungated, so a stall never repeats a word
     reg vector_valid;
 
     always @(posedge clk) begin
