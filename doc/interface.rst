@@ -125,7 +125,8 @@ runs during a core reset and during stalls of the streams.
 -------------
 
 The register port is a four-phase level handshake on ``cfg_clk``. Only one
-access is in flight at a time.
+access is in flight at a time. The host's signals may change once it has
+lowered ``reg_req``.
 
 1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a
    write, ``reg_wdata``, and holds them until ``reg_ack`` rises.
@@ -155,7 +156,9 @@ Address  Name        Type  Reset         Fields
 
 width_blocks must be a multiple of 4 from 32 to 320 and height_blocks lie
 from 2 to 180. Other values give undefined output but never stop the block.
-Fields not listed read 0.
+Bits outside the listed fields read 0 and ignore writes. STATUS bit 0 is set
+from the first beat of a frame pair to the end of its last slot, and the
+count advances at that end.
 
 4.3 Requests that meet
 ----------------------
@@ -212,4 +215,9 @@ cfg_rst_n     8 cfg_clk       clears the register-port handshake; the registers 
 
 The clocks run during a reset. No port accepts a transfer while the logic
 behind it is in reset: the fill port is not ready, the pixel and vector
-ports are not valid, and a register access is not acknowledged.
+ports are not valid, and a register access is not acknowledged. After
+``core_rst_n`` falls, ``fill_tready``, ``pix_tvalid`` and ``vec_tvalid`` are
+low from the third rising edge of ``core_clk`` on; beats taken before then
+are lost, so the fetch engine restarts with the next frame pair. The
+contents of ``vec_tdata`` and ``pix_tdata`` are undefined while their valid
+is low.

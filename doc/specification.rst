@@ -237,28 +237,38 @@ vector store holds exactly three block rows.
 4.2 Cycle budget
 ----------------
 
-The search budget inside a slot is given below. Cycle numbers count from the
-slot's first read.
+The search schedule inside a slot is given below. Cycle numbers count from
+the slot's first read. Candidate c is read at cycles 2c and 2c+1, so
+candidates 0 to 4 are read at cycles 0 to 9 and 5 to 7 at cycles 10 to 15.
 
-======================================  ===========
+======================================  ======================
 Step                                    Cycles
-======================================  ===========
+======================================  ======================
 candidate reads, 4 rows a cycle         0 to 15
-differences, sums, winner               to about 21
-patch reads                             16 to 28
-half-pel samples, lanes, final vector   to about 40
-final vector presented                  44
-left-dependent candidates of next slot  formed by 55 (next slot's 10)
-======================================  ===========
+differences and sums, 4 stages          2 to 19
+scores compared, winner valid           6 to 20, from 21
+patch reads (a second read of the left  22 to 27
+column word where x0 is a multiple of
+8)
+lanes take patch and block, two passes  30 and 31
+lane SADs, choice against the winner    33 to 35
+final vector register loaded            37
+final vector sampled by vector store    44
+left-dependent candidates of next slot  read at next slot's 10
+======================================  ======================
 
-Candidates 0 to 4 are read at cycles 0 to 9 and 5 to 7 at cycles 10 to 15.
-The final vector of slot n is needed by candidate 5 of slot n+1 at cycle 10,
-which leaves 11 cycles of margin for pipelining found at closure. The
-current-block register is double-buffered and swaps at the slot boundary, so
-the lanes take the block before cycle 44 of its slot.
+The final vector of slot n is ready at cycle 37 and needed by candidate 5
+of slot n+1 at cycle 10, that is cycle 55 of slot n, which leaves 18 cycles
+of margin for pipelining found at closure. The current-block register is
+double-buffered and swaps at the slot boundary, and the lanes take the
+block at cycles 30 and 31, so 13 cycles of pipelining can still be added
+ahead of the lanes without a block register of their own.
 
-The RGB window is read at cycles 13 to 44 of a render slot (read i at cycle
-13+i) and written at cycles 0 to 12.
+The RGB window is read at cycles 13 to 44 of a render slot and written at
+cycles 0 to 12. In a full cell row read i falls at cycle 13+i; in a
+half-height row each segment reads on its first steps, so read k falls at
+cycle 13+k or later. A pixel beat leaves the skid buffer eight cycles after
+its last read, so the last beats of a slot leave by cycle 6 of the next.
 
 4.3 Fill stream
 ---------------
@@ -383,7 +393,8 @@ room flag, not ``pix_tready``, so a compositor that waits for valid before
 raising ready still receives pixels. The enable drives the enable pins of the
 clock gates, at most 64 flops each; each unit adds its own activity term.
 The skid buffers, the pass-through, the register-port handshake, the reset
-synchronisers and the vector port's valid flop are not gated.
+synchronisers and the vector port's valid flop are not gated by it, and the
+register file is gated by its own write strobes.
 
 5.3 Resets
 ----------
@@ -415,98 +426,35 @@ The memories are not cleared.
 5.4 Register port
 -----------------
 
-The port is a four-phase handshake on cfg_clk. The host raises ``reg_req``
-with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, waits for
-``reg_ack``, lowers ``reg_req`` and waits for ``reg_ack`` to fall. The
-request crosses into core_clk as a level through a two-flop synchroniser,
-and the acknowledge returns the same way. The core performs the access on a
-rising synchronised request while it is out of reset. Read data is held
-stable in a core register while the acknowledge is high and captured on the
-cfg side when the acknowledge rises.
+The register port is a four-phase level handshake on cfg_clk. The request
+crosses into core_clk as a level through a two-flop synchroniser, and the
+acknowledge returns the same way. The core performs the access on a rising
+synchronised request while it is out of reset. Read data is held stable in a
+core register while the acknowledge is high and captured on the cfg side
+when the acknowledge rises. The ports, the handshake, the register map and
+the outcome where requests meet are given in the Poteau-MEMC interface
+specification.
 
 6 Registers
 ===========
 
-Registers live on core_clk. Byte addresses, 32-bit words; bits 1:0 of
-``reg_addr`` are ignored. Unused addresses read 0 and ignore writes.
-
-=======  ==========  ====  ============  =============================================
-Address  Name        Type  Reset         Fields
-=======  ==========  ====  ============  =============================================
-0x00     ID          RO    0x4D454D43    block identifier
-0x04     FRAME_SIZE  RW    0x00B40140    8:0 width_blocks; 23:16 height_blocks
-0x08     PENALTY     RW    0x00000020    9:0 SAD penalty of update candidates
-0x0C     SEED        RW    0x0000ACE1    15:0 LFSR seed
-0x10     STATUS      RO    0x00000000    0 frame pair active; 31:16 frame pairs
-                                         completed (wraps)
-=======  ==========  ====  ============  =============================================
-
-FRAME_SIZE, PENALTY and SEED are sampled at the first beat of a frame pair,
-so a write during a frame pair takes effect at the next one. Values outside
-the ranges of section 1 give undefined output but never stop the block.
+The registers live on core_clk. FRAME_SIZE, PENALTY and SEED are sampled at
+the first beat of a frame pair, so a write during a frame pair takes effect
+at the next one. The register file is clocked only on its own write
+strobes, not on the global enable, so that accesses complete while the
+streams are stalled.
 
 7 Ports
 =======
 
-7.1 Port list
--------------
+The ports and their budgets are listed in the Poteau-MEMC interface
+specification. Two rules of the ports follow from the design.
 
-Port budgets count from the mean clock arrival at the registers; minimum
-delays are 0, the driver is BUFx2_ASAP7_75t_R and the load 4 fF.
-
-=================  ==========  =====  ====================================  ======
-Port               Direction   Width  Function                              Budget
-=================  ==========  =====  ====================================  ======
-core_clk           in          1      core clock                            --
-cfg_clk            in          1      register-port clock                   --
-core_rst_n         in          1      core reset, active low                async
-cfg_rst_n          in          1      register-port reset, active low       async
-fill_tdata         in          256    fill beat                             45%
-fill_tuser         in          1      first beat of a frame pair            45%
-fill_tlast         in          1      ignored                               45%
-fill_tvalid        in          1      beat valid                            45%
-fill_tready        out         1      skid buffer has room                  45%
-vec_tdata          out         32     vector word                           45%
-vec_tlast          out         1      last block of an eye                  45%
-vec_tvalid         out         1      one cycle per vector word             45%
-pix_tdata          out         48     two RGB888 pixels                     40%
-pix_tuser          out         1      first beat of an eye                  40%
-pix_tlast          out         1      last beat of a cell row               40%
-pix_tvalid         out         1      beat valid                            40%
-pix_tready         in          1      compositor ready                      40%
-reg_req            in          1      request level (cfg_clk)               40%
-reg_write          in          1      1 write, 0 read                       40%
-reg_addr           in          8      byte address                          40%
-reg_wdata          in          32     write data                            40%
-reg_ack            out         1      acknowledge level                     40%
-reg_rdata          out         32     read data, valid while reg_ack        40%
-fabric_in          in          528    pass-through input (west)             55%
-fabric_out         out         528    pass-through output (east)            55%
-scan_en            in          1      scan enable                           40%
-scan_in            in          17     scan chain inputs                     40%
-scan_out           out         17     scan chain outputs                    40%
-=================  ==========  =====  ====================================  ======
-
-7.2 Vector port
----------------
-
-``vec_tdata`` holds ``{1'b0, eye, sad[13:0], vy[7:0], vx[7:0]}`` of the
-final vector of each searched block, in search order. The port has no ready:
-``vec_tvalid`` is high for exactly one cycle after each enabled edge that
-loads a vector word, so a stall never repeats a word.
-
-7.3 Pixel port
---------------
-
-``pix_tdata`` holds two pixels, the left one in bits 23:0, each as
-``{B, G, R}`` with R in the low byte. The port is AXI4-Stream with a
-two-entry skid buffer: ``pix_tvalid`` never falls without a transfer.
-
-7.4 Pass-through
-----------------
-
-``fabric_out`` equals ``fabric_in`` two core_clk cycles earlier, through two
-free-running register stages that are never stalled, gated or reset.
+* The vector port has no ready. ``vec_tvalid`` comes from an ungated flop
+  and is high for exactly one cycle after each enabled edge that loads a
+  vector word, so a stall never repeats a word.
+* ``fabric_out`` equals ``fabric_in`` two core_clk cycles earlier, through
+  two free-running register stages that are never stalled, gated or reset.
 
 8 Scan and clock gating
 =======================
@@ -579,7 +527,8 @@ seed                 16     sampled at the frame-pair start
 cycle with slot cycle t it holds beat q = t-1 of the current slot, or beat
 44 of the previous slot when t = 0. In the idle state, the beat with
 ``fill_tuser`` set is taken at an enabled edge, and the next cycle is cycle 1
-of the lead-in slot.
+of the lead-in slot. Cycle 0 of the lead-in is therefore the idle cycle that
+takes the first beat, in which ``lead_in`` still reads 0.
 
 9.3 Unit interfaces
 -------------------

@@ -1,0 +1,17 @@
+.. ----------------------------------------------------------------------
+.. runs.rst   Table of flow runs
+.. ----------------------------------------------------------------------
+
+==========
+Flow runs
+==========
+
+Every run that decided something is listed below, with its record. Timing
+is at the slow corner with 5% derates; before the clock tree, clocks are
+ideal. Area is the standard-cell area with taps, without macros.
+
+=====  ==============  ===============  ========  =========  ==========  ========  =========  =========
+Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
+=====  ==============  ===============  ========  =========  ==========  ========  =========  =========
+r01    5df3718         detailed place   -87.8     -6,639     21.6 ideal  --        --         16,368
+=====  ==============  ===============  ========  =========  ==========  ========  =========  =========
