@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# platform.tcl   ASAP7 views and shared stage settings
+# ----------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_dir     $::env(FLOW_DIR)
+set num_cores    $::env(NUM_CORES)
+
+# Vt flavours, the first one gives taps and flops
+set vt_tags {L R SL}
+set macro_names {fakeram_256x128 fakeram7_64x256 fakeram_256x64}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag $vt_tags {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_names {
+    lappend macro_lefs $platform_dir/lef/$macro.lef
+    lappend macro_libs $platform_dir/lib/NLDM/$macro.lib
+}
+
+# Slow corner, SS 0.63 V 100 C
+set slow_libs {}
+foreach tag {LVT RVT SLVT} {
+    foreach group {AO_${tag}_SS_nldm_211120.lib.gz INVBUF_${tag}_SS_nldm_220122.lib.gz
+                   OA_${tag}_SS_nldm_211120.lib.gz SEQ_${tag}_SS_nldm_220123.lib
+                   SIMPLE_${tag}_SS_nldm_211120.lib.gz} {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+    }
+}
+
+proc read_views {} {
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+proc read_physical {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    source $::platform_dir/setRC.tcl
+    # M5 carries the clock trunks, at 19 ohm/um against the stock 51
+    set_wire_rc -clock -layer M5
+}
+
+proc open_stage {odb_name} {
+    read_db $::flow_dir/$odb_name
+    read_views
+    read_constraints
+}
+
+# Timing read-out at SS with 5% derates on cells and nets
+proc set_signoff_derates {} {
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+}
