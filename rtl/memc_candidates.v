@@ -131,29 +131,97 @@ module memc_candidates (
     // Slot decode
     // ==================================================================
 
-    wire next_search = lead_in | next_block_valid;
-    wire range_load  = enable & next_search & (slot_cycle == 6'd24);
-    wire range_swap  = enable & next_search & (slot_cycle == 6'd44);
+    // Decodes are taken one enabled cycle early and registered, as in
+    // memc_search. The search flag of the next slot is known at t = 44,
+    // and no decode here falls on t = 1 of the lead-in, where the lead-in
+    // flag is not yet seen. The LFSR takes the seed from t = 2 of the
+    // lead-in on, which leaves the same state at its end.
+    function [5:0] ahead(input [5:0] cycle);
+        begin
+            ahead = (cycle == 6'd0) ? 6'd44 : cycle - 6'd1;
+        end
+    endfunction
 
-    wire beat_step  = next_search & (slot_cycle == 6'd24);
-    wire first_step = search_slot & (slot_cycle == 6'd0);
-    wire upper_step = search_slot & (slot_cycle == 6'd1);
-    wire last_step  = search_slot & (slot_cycle == 6'd2);
+    wire next_search = lead_in | next_block_valid;
+    wire slot_end    = slot_cycle == 6'd44;
+    wire lead_next   = lead_in & ~slot_end;
+
+    wire [9:0] decode_next = {
+        next_search & (slot_cycle == ahead(6'd24)),
+        next_search & (slot_cycle == ahead(6'd44)),
+        next_search & slot_end,
+        search_slot & (slot_cycle == ahead(6'd1)),
+        search_slot & (slot_cycle == ahead(6'd2)),
+        search_slot & (slot_cycle == ahead(6'd3)),
+        slot_cycle == ahead(6'd25),
+        next_search & (slot_cycle == ahead(6'd25)),
+        lead_next | (search_slot & (slot_cycle == ahead(6'd44))),
+        lead_next
+    };
+
+    wire beat_step;
+    wire range_swap;
+    wire first_step;
+    wire upper_step;
+    wire last_step;
+    wire last_load;
+    wire clamp_next;
+    wire beat_load;
+    wire lfsr_load;
+    wire lead_seen;
+
+    memc_gated_reg #(.WIDTH(10), .HAS_RESET(1)) u_slot_decode (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (decode_next),
+        .q       ({beat_step, range_swap, first_step, upper_step, last_step, last_load,
+                   clamp_next, beat_load, lfsr_load, lead_seen})
+    );
 
     // ==================================================================
     // Range of the next block
     // ==================================================================
 
-    wire last_column = search_bx == width_blocks - 9'd1;
-    wire last_row    = search_by == height_blocks - 8'd1;
+    // The position tests hold for a whole slot, so registered copies are
+    // exact from t = 1. The range is taken at t = 24.
+    wire [7:0] position_next = {
+        search_bx == width_blocks - 9'd1,
+        search_by == height_blocks - 8'd1,
+        search_by == height_blocks - 8'd2,
+        search_by == 8'd0,
+        search_bx == 9'd0,
+        search_bx == width_blocks - 9'd2,
+        search_bx == width_blocks - 9'd3,
+        search_bx == width_blocks - 9'd4
+    };
 
-    wire next_column_0 = lead_in | last_column;
-    wire next_column_1 = ~lead_in & (search_bx == 9'd0);
-    wire next_margin_0 = ~lead_in & (search_bx == width_blocks - 9'd2);
-    wire next_margin_1 = ~lead_in & (search_bx == width_blocks - 9'd3);
-    wire next_margin_2 = ~lead_in & (search_bx == width_blocks - 9'd4);
-    wire next_row_first = lead_in | (last_column ? last_row : (search_by == 8'd0));
-    wire next_row_last  = ~lead_in & (last_column ? (search_by == height_blocks - 8'd2) : last_row);
+    wire last_column;
+    wire last_row;
+    wire next_last_row;
+    wire first_row;
+    wire first_column;
+    wire margin_0;
+    wire margin_1;
+    wire margin_2;
+
+    memc_gated_reg #(.WIDTH(8), .HAS_RESET(1)) u_position (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (position_next),
+        .q       ({last_column, last_row, next_last_row, first_row, first_column, margin_0, margin_1, margin_2})
+    );
+
+    wire next_column_0 = lead_seen | last_column;
+    wire next_column_1 = ~lead_seen & first_column;
+    wire next_margin_0 = ~lead_seen & margin_0;
+    wire next_margin_1 = ~lead_seen & margin_1;
+    wire next_margin_2 = ~lead_seen & margin_2;
+    wire next_row_first = lead_seen | (last_column ? last_row : first_row);
+    wire next_row_last  = ~lead_seen & (last_column ? next_last_row : last_row);
 
     wire [5:0] next_x_min = next_column_0 ? 6'sd0 : next_column_1 ? -6'sd8 : -6'sd16;
     wire [5:0] next_x_max = next_margin_0 ? 6'sd0 : next_margin_1 ? 6'sd8 : 6'sd16;
@@ -166,7 +234,7 @@ module memc_candidates (
 
     memc_gated_reg #(.WIDTH(23)) u_next_range (
         .clk     (clk),
-        .load    (range_load),
+        .load    (enable & beat_step),
         .rst     (rst),
         .scan_en (scan_en),
         .d       ({next_edge, next_y_max, next_y_min, next_x_max, next_x_min}),
@@ -175,7 +243,7 @@ module memc_candidates (
 
     memc_gated_reg #(.WIDTH(23)) u_range (
         .clk     (clk),
-        .load    (range_swap),
+        .load    (enable & range_swap),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (next_range),
@@ -196,14 +264,12 @@ module memc_candidates (
     wire [15:0] lfsr_2 = lfsr_step(lfsr_1);
     wire [15:0] lfsr_3 = lfsr_step(lfsr_2);
 
-    wire lfsr_load = enable & (lead_in | (search_slot & slot_cycle == 6'd44));
-
     memc_gated_reg #(.WIDTH(16), .HAS_RESET(1)) u_lfsr (
         .clk     (clk),
-        .load    (lfsr_load),
+        .load    (enable & lfsr_load),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       (lead_in ? seed : lfsr_3),
+        .d       (lead_seen ? seed : lfsr_3),
         .q       (lfsr)
     );
 
@@ -236,7 +302,7 @@ module memc_candidates (
     // Stage B: clamping
     // ==================================================================
 
-    wire [22:0] clamp_range = (slot_cycle == 6'd25) ? next_range : range;
+    wire [22:0] clamp_range = clamp_next ? next_range : range;
     wire [17:0] clamped_0   = clamp_candidate(moved[15:0], clamp_range);
     wire [17:0] clamped_1   = clamp_candidate(moved[31:16], clamp_range);
     wire [17:0] zero_vector = clamp_candidate(16'd0, next_range);
@@ -248,7 +314,7 @@ module memc_candidates (
 
     memc_gated_reg #(.WIDTH(54)) u_beat_candidates (
         .clk     (clk),
-        .load    (enable & next_search & (slot_cycle == 6'd25)),
+        .load    (enable & beat_load),
         .rst     (rst),
         .scan_en (scan_en),
         .d       ({clamped_1, clamped_0, zero_vector}),
@@ -257,7 +323,7 @@ module memc_candidates (
 
     memc_gated_reg #(.WIDTH(36)) u_first_candidates (
         .clk     (clk),
-        .load    (enable & search_slot & (slot_cycle == 6'd1)),
+        .load    (enable & upper_step),
         .rst     (rst),
         .scan_en (scan_en),
         .d       ({clamped_1, clamped_0}),
@@ -266,7 +332,7 @@ module memc_candidates (
 
     memc_gated_reg #(.WIDTH(36)) u_second_candidates (
         .clk     (clk),
-        .load    (enable & search_slot & (slot_cycle == 6'd2)),
+        .load    (enable & last_step),
         .rst     (rst),
         .scan_en (scan_en),
         .d       ({clamped_1, clamped_0}),
@@ -275,7 +341,7 @@ module memc_candidates (
 
     memc_gated_reg #(.WIDTH(18)) u_last_candidate (
         .clk     (clk),
-        .load    (enable & search_slot & (slot_cycle == 6'd3)),
+        .load    (enable & last_load),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (clamped_1),
@@ -294,5 +360,29 @@ module memc_candidates (
         first_candidates[17:0],
         beat_candidates
     };
+
+    // ==================================================================
+    // Checks
+    // ==================================================================
+
+    // registered decodes against the slot signals of their own cycle
+    wire lead_start = lead_in & (slot_cycle == 6'd1);
+
+    always @(posedge clk) begin
+        if (!rst && enable) begin
+            assert (beat_step == (next_search & (slot_cycle == 6'd24))) else $error("memc_candidates: beat decode");
+            assert (range_swap == (next_search & slot_end)) else $error("memc_candidates: range decode");
+            assert (first_step == (search_slot & (slot_cycle == 6'd0))) else $error("memc_candidates: first step decode");
+            assert (upper_step == (search_slot & (slot_cycle == 6'd1))) else $error("memc_candidates: upper step decode");
+            assert (last_step == (search_slot & (slot_cycle == 6'd2))) else $error("memc_candidates: last step decode");
+            assert (last_load == (search_slot & (slot_cycle == 6'd3))) else $error("memc_candidates: last candidate decode");
+            assert (beat_load == (next_search & (slot_cycle == 6'd25))) else $error("memc_candidates: beat candidate decode");
+            assert ((lfsr_load | lead_start) == (lead_in | (search_slot & slot_end))) else $error("memc_candidates: LFSR decode");
+            if (lfsr_load | beat_step)
+                assert (lead_seen == lead_in) else $error("memc_candidates: lead-in flag");
+            if (lead_in | search_slot)
+                assert (clamp_next == (slot_cycle == 6'd25)) else $error("memc_candidates: clamp decode");
+        end
+    end
 
 endmodule

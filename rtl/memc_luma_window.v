@@ -28,6 +28,42 @@ module memc_luma_window (
     // its word, zero outside the word, three cycles after the command.
 
     // ==================================================================
+    // Slot decode
+    // ==================================================================
+
+    // Decodes are taken one enabled cycle early and registered, as in
+    // memc_search, and the lead-in flag of the next cycle is exact from
+    // t = 2. The position tests hold for a whole slot, so their copies
+    // are exact from t = 1 and are used at cycles 27 and 42.
+    function [5:0] ahead(input [5:0] cycle);
+        begin
+            ahead = (cycle == 6'd0) ? 6'd44 : cycle - 6'd1;
+        end
+    endfunction
+
+    wire slot_end  = slot_cycle == 6'd44;
+    wire lead_next = lead_in & ~slot_end;
+
+    wire lead_seen;
+    wire context_load;
+    wire write_slot_load;
+    wire last_column;
+    wire last_row;
+    wire own_row;
+
+    memc_gated_reg #(.WIDTH(6), .HAS_RESET(1)) u_slot_decode (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({lead_next, (lead_in | search_slot) & (slot_cycle == ahead(6'd42)), slot_cycle == ahead(6'd27),
+                   search_bx == width_blocks - 9'd1,
+                   search_by == height_blocks - 8'd1,
+                   {1'b0, search_bx} + 10'd5 <= {1'b0, width_blocks}}),
+        .q       ({lead_seen, context_load, write_slot_load, last_column, last_row, own_row})
+    );
+
+    // ==================================================================
     // Ring context
     // ==================================================================
 
@@ -38,9 +74,6 @@ module memc_luma_window (
     wire [5:0] write_position;
     wire [5:0] read_base;
     wire [2:0] read_group;
-
-    wire last_column = search_bx == width_blocks - 9'd1;
-    wire last_row    = search_by == height_blocks - 8'd1;
 
     wire [5:0] position_step = (write_position == 6'd41) ? 6'd0 : write_position + 6'd1;
     wire [5:0] base_step     = (read_base == 6'd41) ? 6'd0 : read_base + 6'd1;
@@ -54,7 +87,7 @@ module memc_luma_window (
         next_position = write_position;
         next_base = read_base;
         next_group = read_group;
-        if (lead_in) begin
+        if (lead_seen) begin
             next_position = 6'd3;
             next_base = 6'd39;
             next_group = 3'd3;
@@ -68,11 +101,9 @@ module memc_luma_window (
         end
     end
 
-    wire context_load = enable & (lead_in | search_slot) & (slot_cycle == 6'd42);
-
     memc_gated_reg #(.WIDTH(15), .HAS_RESET(1)) u_context (
         .clk     (clk),
-        .load    (context_load),
+        .load    (enable & context_load),
         .rst     (rst),
         .scan_en (scan_en),
         .d       ({next_group, next_base, next_position}),
@@ -84,7 +115,6 @@ module memc_luma_window (
     // ==================================================================
 
     // Words up to b = BW-5 belong to row s, later ones to the next row.
-    wire       own_row      = {1'b0, search_bx} + 10'd5 <= {1'b0, width_blocks};
     wire [2:0] own_group    = (read_group == 3'd5) ? 3'd0 : read_group + 3'd1;
     wire [2:0] later_group  = (read_group >= 3'd3) ? read_group - 3'd3 : read_group + 3'd3;
     wire [2:0] slot_group   = own_row ? own_group : last_row ? 3'd4 : later_group;
@@ -92,40 +122,66 @@ module memc_luma_window (
 
     wire       write_active;
     wire [2:0] write_group;
+    wire [2:0] write_line_group;
 
+    // loaded at cycle 27, so the write decode of cycle 28 can use it
     memc_gated_reg #(.WIDTH(4), .HAS_RESET(1)) u_write_slot (
         .clk     (clk),
-        .load    (enable & (slot_cycle == 6'd28)),
+        .load    (enable & write_slot_load),
         .rst     (rst),
         .scan_en (scan_en),
         .d       ({slot_writes, slot_group}),
         .q       ({write_active, write_group})
     );
 
-    // Writes are decoded in their own cycle, not registered ahead, because
-    // the lead-in starts at cycle 1 straight from the idle state.
+    // The writes of the next cycle are decoded and registered as line
+    // group, word position and macro pair; the address is formed after
+    // the register. The first lead-in write (t = 1) cannot be foreseen
+    // from the idle state, so its strobes come straight from lead_in,
+    // which drives only those two pins. Its place (group 4, word 0) is
+    // registered whenever no write is due.
 
-    // lead-in beat i = t-1 or t-4 carries word i div 12, pair i mod 12
-    wire       lead_first  = (slot_cycle >= 6'd1) & (slot_cycle <= 6'd21);
-    wire       lead_second = (slot_cycle >= 6'd25) & (slot_cycle <= 6'd39);
-    wire       lead_write  = lead_in & (lead_first | lead_second);
-    wire [5:0] lead_beat   = lead_first ? slot_cycle - 6'd1 : slot_cycle - 6'd4;
+    // lead-in beat i at t = i+1 or i+4 carries word i div 12, pair i mod 12
+    wire       lead_first  = (slot_cycle >= ahead(6'd1)) & (slot_cycle <= ahead(6'd21));
+    wire       lead_second = (slot_cycle >= ahead(6'd25)) & (slot_cycle <= ahead(6'd39));
+    wire       lead_write  = lead_next & (lead_first | lead_second);
+    wire [5:0] lead_beat   = lead_first ? slot_cycle - ahead(6'd1) : slot_cycle - ahead(6'd4);
     wire [1:0] lead_word   = (lead_beat >= 6'd24) ? 2'd2 : (lead_beat >= 6'd12) ? 2'd1 : 2'd0;
     wire [5:0] lead_pair   = lead_beat - {lead_word, 3'd0} - {1'b0, lead_word, 2'd0};
+    wire [2:0] lead_half   = lead_pair[3:1];
+    wire [2:0] lead_group  = (lead_half >= 3'd2) ? lead_half - 3'd2 : lead_half + 3'd4;
 
-    wire       main_write  = write_active & (slot_cycle >= 6'd29) & (slot_cycle <= 6'd40);
-    wire [5:0] main_pair   = slot_cycle - 6'd29;
+    // Main pair p at t = 29+p goes to group write_group + p div 2, which
+    // moves on by one after every odd pair.
+    wire       main_write  = write_active & (slot_cycle >= ahead(6'd29)) & (slot_cycle <= ahead(6'd40));
+    wire       main_first  = slot_cycle == ahead(6'd29);
+    wire       main_odd    = slot_cycle[0];
+    wire [2:0] main_step   = (write_line_group == 3'd5) ? 3'd0 : write_line_group + 3'd1;
+    wire [2:0] main_group  = main_first ? write_group : main_odd ? write_line_group : main_step;
 
-    wire       fill_write  = lead_write | main_write;
-    wire [3:0] pair        = lead_in ? lead_pair[3:0] : main_pair[3:0];
-    wire [5:0] fill_place  = lead_in ? {4'd0, lead_word} : write_position;
-    wire [2:0] fill_base   = lead_in ? 3'd4 : write_group;
-    wire [3:0] group_sum   = {1'b0, fill_base} + {1'b0, pair[3:1]};
-    wire [2:0] fill_group  = (group_sum >= 4'd6) ? group_sum[2:0] - 3'd6 : group_sum[2:0];
-    wire [7:0] fill_address = 8'd42 * {5'd0, fill_group} + {2'd0, fill_place};
+    wire       write_next  = lead_write | main_write;
+    wire       pair_odd    = lead_next ? lead_pair[0] : main_odd;
+    wire [2:0] fill_group  = lead_next ? lead_group : main_group;
+    wire [5:0] fill_place  = lead_next ? {4'd0, lead_word} : write_position;
 
     // lines L0+2i and L0+2i+1: macros 0 and 1 for even pairs, else 2 and 3
-    wire [3:0] write_macros = fill_write ? (pair[0] ? 4'b1100 : 4'b0011) : 4'b0000;
+    wire [3:0] macros_next = write_next ? (pair_odd ? 4'b1100 : 4'b0011) : 4'b0000;
+
+    wire [3:0] write_due;
+    wire [5:0] write_place;
+
+    memc_gated_reg #(.WIDTH(13), .HAS_RESET(1), .RESET_VALUE({4'd0, 3'd4, 6'd0})) u_write_due (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({macros_next, write_next ? fill_group : 3'd4, write_next ? fill_place : 6'd0}),
+        .q       ({write_due, write_line_group, write_place})
+    );
+
+    wire [7:0] fill_address = 8'd42 * {5'd0, write_line_group} + {2'd0, write_place};
+    wire       lead_start   = lead_in & ~lead_seen;
+    wire [3:0] write_macros = write_due | {2'b00, lead_start, lead_start};
 
     // ==================================================================
     // Read address
@@ -209,6 +265,8 @@ module memc_luma_window (
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_macro
+            // a read and a write never share a cycle, so the registered
+            // read enable selects the address
             wire write = write_macros[bank];
 
             memc_sram_256x128 u_ram (
@@ -217,7 +275,7 @@ module memc_luma_window (
                 .scan_en      (scan_en),
                 .ce           (write | read_enable[bank]),
                 .we           (write),
-                .addr         (write ? fill_address : read_address[8*bank +: 8]),
+                .addr         (read_enable[bank] ? read_address[8*bank +: 8] : fill_address),
                 .wdata        (bank[0] ? beat_data[255:128] : beat_data[127:0]),
                 .rdata        (read_data[128*bank +: 128])
             );
@@ -266,6 +324,20 @@ module memc_luma_window (
     always @(posedge clk) begin
         if (!rst && enable)
             assert ((write_macros & read_enable) == 4'd0) else $error("memc_luma_window: read and write in one cycle");
+    end
+
+    // registered decodes against the slot signals of their own cycle
+    wire lead_write_due = lead_in & (((slot_cycle >= 6'd1) & (slot_cycle <= 6'd21)) | ((slot_cycle >= 6'd25) & (slot_cycle <= 6'd39)));
+    wire main_write_due = write_active & (slot_cycle >= 6'd29) & (slot_cycle <= 6'd40);
+
+    always @(posedge clk) begin
+        if (!rst && enable) begin
+            assert (lead_seen == lead_in || slot_cycle == 6'd1) else $error("memc_luma_window: lead-in flag");
+            assert (context_load == ((lead_in | search_slot) & (slot_cycle == 6'd42))) else $error("memc_luma_window: context decode");
+            if (lead_in | search_slot)
+                assert (write_slot_load == (slot_cycle == 6'd27)) else $error("memc_luma_window: write slot decode");
+            assert ((|write_macros) == (lead_write_due | main_write_due)) else $error("memc_luma_window: write decode");
+        end
     end
 
 endmodule

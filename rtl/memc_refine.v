@@ -10,7 +10,9 @@ module memc_refine #(
     input  wire         enable,
     input  wire         scan_en,
     input  wire [5:0]   slot_cycle,
+    input  wire         lead_in,
     input  wire         search_slot,
+    input  wire         next_block_valid,
     input  wire [17:0]  winner,
     input  wire [13:0]  winner_sad,
     input  wire [5:0]   x_min,
@@ -42,12 +44,63 @@ module memc_refine #(
     // Slot decode
     // ==================================================================
 
-    wire active = enable & search_slot;
-
+    // Decodes are taken one enabled cycle early and registered, as in
+    // memc_search; the search flag of the next slot is known at t = 44.
     // Lane stage 1 runs at cycle 30, and at 31 for the second pass; the
     // passes are one cycle apart through every stage.
-    wire merge_stage  = (slot_cycle == 6'd33) | (PASSES == 2 && slot_cycle == 6'd34);
-    wire choice_stage = (slot_cycle == 6'd34) | (PASSES == 2 && slot_cycle == 6'd35);
+    function [5:0] ahead(input [5:0] cycle);
+        begin
+            ahead = (cycle == 6'd0) ? 6'd44 : cycle - 6'd1;
+        end
+    endfunction
+
+    wire       slot_end   = slot_cycle == 6'd44;
+    wire [5:0] step_next  = slot_cycle - ahead(6'd21);
+    wire       two_passes = PASSES == 2;
+
+    // patch loads at cycles 24 to 29
+    reg [5:0] patch_next;
+    integer   patch_index;
+
+    always @* begin
+        for (patch_index = 0; patch_index < 6; patch_index = patch_index + 1)
+            patch_next[patch_index] = search_slot & (slot_cycle == ahead(6'd24 + patch_index[5:0]));
+    end
+
+    wire [16:0] decode_next = {
+        slot_end & (lead_in | next_block_valid),
+        search_slot & (slot_cycle == ahead(6'd21)),
+        search_slot & (slot_cycle >= ahead(6'd21)) & (slot_cycle <= ahead(6'd26)),
+        step_next[2:0],
+        patch_next,
+        search_slot & (slot_cycle == ahead(6'd30)),
+        search_slot & ((slot_cycle == ahead(6'd33)) | (two_passes & (slot_cycle == ahead(6'd34)))),
+        search_slot & ((slot_cycle == ahead(6'd34)) | (two_passes & (slot_cycle == ahead(6'd35)))),
+        two_passes & (slot_cycle == ahead(6'd34)),
+        search_slot & (slot_cycle == ahead(6'd37))
+    };
+
+    wire       slot_start;
+    wire       scored_load;
+    wire       read_cycle;
+    wire [1:0] read_group;
+    wire       read_right;
+    wire [5:0] patch_load;
+    wire       best_start;
+    wire       merge_stage;
+    wire       choice_stage;
+    wire       second_pass;
+    wire       final_load;
+
+    memc_gated_reg #(.WIDTH(17), .HAS_RESET(1)) u_slot_decode (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (decode_next),
+        .q       ({slot_start, scored_load, read_cycle, read_group, read_right, patch_load,
+                   best_start, merge_stage, choice_stage, second_pass, final_load})
+    );
 
     // ==================================================================
     // Patch reads
@@ -57,10 +110,6 @@ module memc_refine #(
     // left column, then for columns 1 to 9. The left column needs its own
     // word only when x0 is a multiple of 8 and the left neighbours count.
     wire       need_left  = (winner_offset == 4'd0) & (winner_x != x_min);
-    wire [5:0] read_step  = slot_cycle - 6'd21;
-    wire       read_cycle = search_slot & (slot_cycle >= 6'd21) & (slot_cycle <= 6'd26);
-    wire [1:0] read_group = read_step[2:1];
-    wire       read_right = read_step[0];
     wire [3:0] group_rows = (read_group == 2'd2) ? 4'b0011 : 4'b1111;
 
     assign patch_read   = read_cycle;
@@ -79,13 +128,13 @@ module memc_refine #(
     genvar line;
     generate
         for (line = 0; line < 10; line = line + 1) begin : g_line
-            localparam [5:0] LEFT_CYCLE  = 6'd24 + 6'd2 * (line / 4);
-            localparam [5:0] RIGHT_CYCLE = LEFT_CYCLE + 6'd1;
+            localparam integer LEFT_STEP  = 2 * (line / 4);
+            localparam integer RIGHT_STEP = LEFT_STEP + 1;
 
             wire [79:0] span = rows[80*(line % 4) +: 80];
 
-            wire left_load  = active & (need_left ? slot_cycle == LEFT_CYCLE : slot_cycle == RIGHT_CYCLE);
-            wire right_load = active & (slot_cycle == RIGHT_CYCLE);
+            wire left_load  = enable & (need_left ? patch_load[LEFT_STEP] : patch_load[RIGHT_STEP]);
+            wire right_load = enable & patch_load[RIGHT_STEP];
 
             memc_gated_reg #(.WIDTH(8)) u_left (
                 .clk     (clk),
@@ -131,7 +180,7 @@ module memc_refine #(
 
     memc_gated_reg #(.WIDTH(8)) u_scored (
         .clk     (clk),
-        .load    (active & (slot_cycle == 6'd21)),
+        .load    (enable & scored_load),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (scored_next),
@@ -142,33 +191,42 @@ module memc_refine #(
     // Lanes
     // ==================================================================
 
-    // The lane strobes are decoded a cycle early and registered, which
-    // keeps the enables of the many lane clock gates short.
-    wire first_next  = (slot_cycle == 6'd29) | (PASSES == 2 && slot_cycle == 6'd30);
-    wire second_next = (slot_cycle == 6'd30) | (PASSES == 2 && slot_cycle == 6'd31);
-    wire third_next  = (slot_cycle == 6'd31) | (PASSES == 2 && slot_cycle == 6'd32);
-    wire pass_next   = (PASSES == 2) && (slot_cycle == 6'd30);
+    // The lane strobes come from the slot decode of the previous cycle like
+    // every other decode. Each lane has its own pass flop behind its own
+    // clock gate, so the wide pass select stays inside the lane.
+    wire first_next  = (slot_cycle == ahead(6'd30)) | (two_passes & (slot_cycle == ahead(6'd31)));
+    wire second_next = (slot_cycle == ahead(6'd31)) | (two_passes & (slot_cycle == ahead(6'd32)));
+    wire third_next  = (slot_cycle == ahead(6'd32)) | (two_passes & (slot_cycle == ahead(6'd33)));
+    wire pass_next   = search_slot & two_passes & (slot_cycle == ahead(6'd31));
 
-    wire [3:0] strobe_next = search_slot ? {pass_next, third_next, second_next, first_next} : 4'd0;
-    wire [3:0] strobes;
+    wire [2:0] strobes;
 
-    memc_gated_reg #(.WIDTH(4), .HAS_RESET(1)) u_strobes (
+    memc_gated_reg #(.WIDTH(3), .HAS_RESET(1)) u_strobes (
         .clk     (clk),
-        .load    (enable & ((|strobe_next) | (|strobes))),
+        .load    (enable),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       (strobe_next),
+        .d       ({3{search_slot}} & {third_next, second_next, first_next}),
         .q       (strobes)
     );
 
-    wire [2:0] stage_load = {3{enable}} & strobes[2:0];
-    wire       lane_pass  = strobes[3];
+    wire [2:0]              stage_load = {3{enable}} & strobes;
+    wire [REFINE_LANES-1:0] lane_pass;
 
     wire [14*REFINE_LANES-1:0] lane_sads;
 
     genvar lane;
     generate
         for (lane = 0; lane < REFINE_LANES; lane = lane + 1) begin : g_lane
+            memc_gated_reg #(.WIDTH(1), .HAS_RESET(1)) u_pass (
+                .clk     (clk),
+                .load    (enable),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .d       (pass_next),
+                .q       (lane_pass[lane])
+            );
+
             memc_sad_lane #(
                 .FIRST_NEIGHBOUR  (lane),
                 .SECOND_NEIGHBOUR ((PASSES == 2) ? lane + 4 : lane)
@@ -177,7 +235,7 @@ module memc_refine #(
                 .rst        (rst),
                 .scan_en    (scan_en),
                 .stage_load (stage_load),
-                .pass       (lane_pass),
+                .pass       (lane_pass[lane]),
                 .patch      (patch),
                 .block      (block),
                 .sad        (lane_sads[14*lane +: 14])
@@ -186,11 +244,11 @@ module memc_refine #(
     endgenerate
 
     // set when stage 1 of the last pass loads, cleared at the slot start
-    wire lanes_took = strobes[0] & ((PASSES == 1) | strobes[3]);
+    wire lanes_took = strobes[0] & ((PASSES == 1) | lane_pass[0]);
 
     memc_gated_reg #(.WIDTH(1), .HAS_RESET(1)) u_block_taken (
         .clk     (clk),
-        .load    (active & ((slot_cycle == 6'd0) | lanes_took)),
+        .load    (enable & (slot_start | lanes_took)),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (lanes_took),
@@ -212,8 +270,7 @@ module memc_refine #(
         end
     endfunction
 
-    wire       second_pass = (PASSES == 2) & (slot_cycle == 6'd34);
-    wire [2:0] index_base  = second_pass ? 3'd4 : 3'd0;
+    wire [2:0] index_base = second_pass ? 3'd4 : 3'd0;
 
     wire [18*REFINE_LANES-1:0] entries;
 
@@ -243,7 +300,7 @@ module memc_refine #(
 
     memc_gated_reg #(.WIDTH(36)) u_halves (
         .clk     (clk),
-        .load    (active & merge_stage),
+        .load    (enable & merge_stage),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (halves_next),
@@ -259,13 +316,12 @@ module memc_refine #(
 
     // The compare selects the data, so it stays off the clock-gate enable.
     wire        improve    = contender[17] & (contender[13:0] < best_sad);
-    wire        best_start = slot_cycle == 6'd30;
     wire [17:0] best_kept  = {best_moved, best_neighbour, best_sad};
     wire [17:0] best_next  = best_start ? {1'b0, 3'd0, winner_sad} : improve ? contender : best_kept;
 
     memc_gated_reg #(.WIDTH(18)) u_best (
         .clk     (clk),
-        .load    (active & (best_start | choice_stage)),
+        .load    (enable & (best_start | choice_stage)),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (best_next),
@@ -288,11 +344,37 @@ module memc_refine #(
 
     memc_gated_reg #(.WIDTH(30), .HAS_RESET(1)) u_final (
         .clk     (clk),
-        .load    (active & (slot_cycle == 6'd37)),
+        .load    (enable & final_load),
         .rst     (rst),
         .scan_en (scan_en),
         .d       ({best_sad, vector_y, vector_x}),
         .q       ({final_sad, final_vector})
     );
+
+    // ==================================================================
+    // Checks
+    // ==================================================================
+
+    // registered decodes against the slot signals of their own cycle
+    wire [5:0] read_step = slot_cycle - 6'd21;
+
+    always @(posedge clk) begin
+        if (!rst && enable) begin
+            assert (slot_start == (search_slot & (slot_cycle == 6'd0))) else $error("memc_refine: slot start decode");
+            assert (scored_load == (search_slot & (slot_cycle == 6'd21))) else $error("memc_refine: scored decode");
+            assert (read_cycle == (search_slot & (slot_cycle >= 6'd21) & (slot_cycle <= 6'd26))) else $error("memc_refine: patch read decode");
+            assert (patch_load == ({6{search_slot}} & (6'd1 << (slot_cycle - 6'd24)) & {6{slot_cycle >= 6'd24}})) else $error("memc_refine: patch decode");
+            assert (best_start == (search_slot & (slot_cycle == 6'd30))) else $error("memc_refine: best start decode");
+            assert (merge_stage == (search_slot & ((slot_cycle == 6'd33) | (two_passes & (slot_cycle == 6'd34))))) else $error("memc_refine: merge decode");
+            assert (choice_stage == (search_slot & ((slot_cycle == 6'd34) | (two_passes & (slot_cycle == 6'd35))))) else $error("memc_refine: choice decode");
+            assert (final_load == (search_slot & (slot_cycle == 6'd37))) else $error("memc_refine: final decode");
+            assert (strobes[0] == (search_slot & ((slot_cycle == 6'd30) | (two_passes & (slot_cycle == 6'd31))))) else $error("memc_refine: lane strobe");
+            assert (lane_pass == {REFINE_LANES{search_slot & two_passes & (slot_cycle == 6'd31)}}) else $error("memc_refine: lane pass");
+            if (read_cycle)
+                assert (read_group == read_step[2:1] && read_right == read_step[0]) else $error("memc_refine: patch read group");
+            if (merge_stage)
+                assert (second_pass == (two_passes & (slot_cycle == 6'd34))) else $error("memc_refine: pass index");
+        end
+    end
 
 endmodule

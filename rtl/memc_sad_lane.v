@@ -52,10 +52,9 @@ module memc_sad_lane #(
     // ==================================================================
 
     // |a - s| = (low ^ {8{~carry}}) + carry with {carry, low} = a + ~s.
-    // The carries go to the adder trees as carry-ins; the last pixel takes
-    // its own, because the trees have one carry-in fewer than pixels.
-    wire [511:0] bases;
-    wire [63:0]  corrections;
+    // Stage 1 ends at {carry, low}; the inversion is left to stage 2, which
+    // keeps the patch-to-lane path short where the broadcast is long.
+    wire [575:0] folds;
 
     genvar i;
     genvar j;
@@ -104,34 +103,46 @@ module memc_sad_lane #(
                 end
 
                 wire [7:0] current = block[(j * 8 + i) * 8 +: 8];
-                wire [8:0] folded  = {1'b0, current} + {1'b0, ~sample};
 
-                if (i == 7 && j == 7) begin : g_full
-                    assign bases[511:504] = (folded[7:0] ^ {8{~folded[8]}}) + {7'd0, folded[8]};
-                    assign corrections[63] = 1'b0;
-                end else begin : g_fold
-                    assign bases[(j * 8 + i) * 8 +: 8] = folded[7:0] ^ {8{~folded[8]}};
-                    assign corrections[j * 8 + i] = folded[8];
-                end
+                assign folds[(j * 8 + i) * 9 +: 9] = {1'b0, current} + {1'b0, ~sample};
             end
         end
     endgenerate
 
-    wire [511:0] stage_1;
-    wire [62:0]  stage_1_carries;
+    wire [575:0] stage_1_folds;
 
-    memc_gated_reg #(.WIDTH(575)) u_stage_1 (
+    memc_gated_reg #(.WIDTH(576)) u_stage_1 (
         .clk     (clk),
         .load    (stage_load[0]),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({corrections[62:0], bases}),
-        .q       ({stage_1_carries, stage_1})
+        .d       (folds),
+        .q       (stage_1_folds)
     );
 
     // ==================================================================
     // Stage 2: eight sums of eight
     // ==================================================================
+
+    // The carries go to the adder trees as carry-ins. The last pixel adds
+    // its own, because the trees have one carry-in fewer than pixels.
+    wire [511:0] differences;
+    wire [62:0]  difference_carries;
+
+    genvar pixel;
+    generate
+        for (pixel = 0; pixel < 64; pixel = pixel + 1) begin : g_pixel
+            wire [7:0] low   = stage_1_folds[9*pixel +: 8];
+            wire       carry = stage_1_folds[9*pixel+8];
+
+            if (pixel == 63) begin : g_full
+                assign differences[8*pixel +: 8] = (low ^ {8{~carry}}) + {7'd0, carry};
+            end else begin : g_fold
+                assign differences[8*pixel +: 8] = low ^ {8{~carry}};
+                assign difference_carries[pixel] = carry;
+            end
+        end
+    endgenerate
 
     // Group g takes the carries of its first seven pixels and hands the
     // eighth on to stage 3.
@@ -142,13 +153,13 @@ module memc_sad_lane #(
     generate
         for (group = 0; group < 8; group = group + 1) begin : g_group
             memc_sum_tree #(.LEVELS(3), .WIDTH(8)) u_tree (
-                .terms   (stage_1[64*group +: 64]),
-                .carries (stage_1_carries[8*group +: 7]),
+                .terms   (differences[64*group +: 64]),
+                .carries (difference_carries[8*group +: 7]),
                 .sum     (partial_sums[11*group +: 11])
             );
 
             if (group < 7) begin : g_late
-                assign late_carries[group] = stage_1_carries[8*group+7];
+                assign late_carries[group] = difference_carries[8*group+7];
             end
         end
     endgenerate

@@ -29,9 +29,117 @@ module memc_search #(
     // Slot decode
     // ==================================================================
 
-    // block beats of this slot carry the block of the next search slot
+    // Every decode is made one enabled cycle early, on the slot cycle before
+    // its own (ahead), and registered here, so the slot signals of the
+    // control unit only reach a few local flops. The block beats of a slot
+    // carry a block exactly when the next slot searches, which gives the
+    // search flag of the next slot at t = 44. The lead-in flag is seen from
+    // t = 2 only, because the idle state leaves on a beat the search never
+    // sees, and no decode here falls on t = 1 of the lead-in.
+    function [5:0] ahead(input [5:0] cycle);
+        begin
+            ahead = (cycle == 6'd0) ? 6'd44 : cycle - 6'd1;
+        end
+    endfunction
+
     wire next_search = lead_in | next_block_valid;
     wire slot_end    = slot_cycle == 6'd44;
+    wire lead_next   = lead_in & ~slot_end;
+    wire swap_next   = next_search & (slot_cycle == ahead(6'd44));
+
+    // block buffer rows 0 to 7 at cycles 22 to 29 (write) and 30 to 37 (read)
+    wire [5:0] row_next   = slot_cycle - ahead(6'd22);
+    wire       write_next = next_search & (slot_cycle >= ahead(6'd22)) & (slot_cycle <= ahead(6'd29));
+    wire       read_next  = next_search & (slot_cycle >= ahead(6'd30)) & (slot_cycle <= ahead(6'd37));
+    wire       beat_next  = (slot_cycle == ahead(6'd22)) | (slot_cycle == ahead(6'd23));
+
+    // shadow row r takes its block beat at 22 or 23 and the buffer at 31+r
+    reg [7:0] shadow_next;
+    integer   shadow_index;
+
+    always @* begin
+        for (shadow_index = 0; shadow_index < 8; shadow_index = shadow_index + 1)
+            shadow_next[shadow_index] = next_search & ((slot_cycle == ahead((shadow_index < 4) ? 6'd22 : 6'd23)) |
+                                                       (slot_cycle == ahead(6'd31 + shadow_index[5:0])));
+    end
+
+    wire       lead_seen;
+    wire [2:0] buffer_row;
+    wire       buffer_write;
+    wire       buffer_read;
+    wire       buffer_first;
+    wire       beat_rows;
+    wire [7:0] shadow_load;
+    wire       block_swap;
+
+    memc_gated_reg #(.WIDTH(17), .HAS_RESET(1)) u_block_decode (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({lead_next, row_next[2:0], write_next, read_next, row_next[2:0] == 3'd0, beat_next, shadow_next, swap_next}),
+        .q       ({lead_seen, buffer_row, buffer_write, buffer_read, buffer_first, beat_rows, shadow_load, block_swap})
+    );
+
+    // Candidate c, half h is read at cycle 2c+h, so its command goes out
+    // at 2c+h-1 (cycles 0 to 14); candidate 0 of the next block goes out
+    // at cycle 44. The command of cycle 0 is decoded at t = 44.
+    wire [3:0] step_next      = slot_cycle[3:0] + 4'd2;
+    wire       command_start  = slot_end & next_search;
+    wire       candidate_next = swap_next | command_start | (search_slot & (slot_cycle <= ahead(6'd14)));
+    wire [2:0] index_next     = (swap_next | slot_end) ? 3'd0 : step_next[3:1];
+    wire       command_upper  = slot_end | (~swap_next & step_next[0]);
+
+    wire       candidate_read;
+    wire [2:0] command_index;
+    wire       command_half;
+
+    memc_gated_reg #(.WIDTH(5), .HAS_RESET(1)) u_command_decode (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({candidate_next, index_next, command_upper}),
+        .q       ({candidate_read, command_index, command_half})
+    );
+
+    // The rows of candidate c, half h are in the window at cycle 2c+h+2,
+    // and the winner takes candidate c at cycle 2c+6.
+    wire [5:0] choice_next = slot_cycle - ahead(6'd6);
+    wire [2:0] taken_next  = choice_next[3:1];
+    wire       odd_next    = ~slot_cycle[0];
+
+    wire [10:0] score_next = {
+        search_slot & (slot_cycle >= ahead(6'd2)) & (slot_cycle <= ahead(6'd17)),
+        search_slot & (slot_cycle >= ahead(6'd3)) & (slot_cycle <= ahead(6'd18)),
+        search_slot & (slot_cycle >= ahead(6'd4)) & (slot_cycle <= ahead(6'd18)) & ~odd_next,
+        search_slot & (slot_cycle >= ahead(6'd5)) & (slot_cycle <= ahead(6'd19)) & odd_next,
+        search_slot & (slot_cycle >= ahead(6'd6)) & (slot_cycle <= ahead(6'd20)) & ~odd_next,
+        odd_next,
+        taken_next == 3'd0,
+        (taken_next == 3'd4) | (taken_next == 3'd6) | (taken_next == 3'd7),
+        taken_next
+    };
+
+    wire       score_first;
+    wire       score_second;
+    wire       score_half;
+    wire       score_total;
+    wire       score_choice;
+    wire       upper_half;
+    wire       choice_first;
+    wire       penalised;
+    wire [2:0] choice_index;
+
+    memc_gated_reg #(.WIDTH(11), .HAS_RESET(1)) u_score_decode (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (score_next),
+        .q       ({score_first, score_second, score_half, score_total, score_choice,
+                   upper_half, choice_first, penalised, choice_index})
+    );
 
     // ==================================================================
     // Block buffer
@@ -42,25 +150,21 @@ module memc_search #(
     // the fill register, rows 1 to 7 from the shadow register, which
     // holds both block beats from cycle 23 and 24.
     wire [4:0] block_index;
-    wire [4:0] buffer_block = lead_in ? 5'd0 : block_index;
+    wire [4:0] buffer_block = lead_seen ? 5'd0 : block_index;
 
     memc_gated_reg #(.WIDTH(5), .HAS_RESET(1)) u_block_index (
         .clk     (clk),
-        .load    (enable & next_search & slot_end),
+        .load    (enable & block_swap),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (buffer_block + 5'd1),
         .q       (block_index)
     );
 
-    wire       buffer_write = next_search & (slot_cycle >= 6'd22) & (slot_cycle <= 6'd29);
-    wire       buffer_read  = next_search & (slot_cycle >= 6'd30) & (slot_cycle <= 6'd37);
-    wire [2:0] buffer_row   = slot_cycle[2:0] + 3'd2;
-
     wire [511:0] shadow_block;
     wire [63:0]  buffer_data;
-    wire [63:0]  shadow_row  = shadow_block[64*buffer_row +: 64];
-    wire [63:0]  buffer_wdata = (buffer_row == 3'd0) ? beat_data[63:0] : shadow_row;
+    wire [63:0]  shadow_row   = shadow_block[64*buffer_row +: 64];
+    wire [63:0]  buffer_wdata = buffer_first ? beat_data[63:0] : shadow_row;
 
     memc_sram_256x64 u_block_buffer (
         .clk          (clk),
@@ -77,19 +181,12 @@ module memc_search #(
     // Shadow and current block
     // ==================================================================
 
-    wire beat_rows = (slot_cycle == 6'd22) | (slot_cycle == 6'd23);
-
     genvar row;
     generate
         for (row = 0; row < 8; row = row + 1) begin : g_shadow
-            localparam [5:0] BEAT_CYCLE   = (row < 4) ? 6'd22 : 6'd23;
-            localparam [5:0] BUFFER_CYCLE = 6'd31 + row;
-
-            wire load = enable & next_search & (slot_cycle == BEAT_CYCLE | slot_cycle == BUFFER_CYCLE);
-
             memc_gated_reg #(.WIDTH(64)) u_row (
                 .clk     (clk),
-                .load    (load),
+                .load    (enable & shadow_load[row]),
                 .rst     (rst),
                 .scan_en (scan_en),
                 .d       (beat_rows ? beat_data[64*(row % 4) +: 64] : buffer_data),
@@ -99,11 +196,10 @@ module memc_search #(
     endgenerate
 
     wire [511:0] current_block;
-    wire         block_swap = enable & next_search & slot_end;
 
     memc_gated_reg #(.WIDTH(512)) u_current_block (
         .clk     (clk),
-        .load    (block_swap),
+        .load    (enable & block_swap),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (shadow_block),
@@ -148,14 +244,6 @@ module memc_search #(
     // Window reads
     // ==================================================================
 
-    // Candidate c, half h is read at cycle 2c+h, so its command goes out
-    // at 2c+h-1; candidate 0 of the next block goes out at cycle 44.
-    wire       command_next  = next_search & slot_end;
-    wire       command_slot  = search_slot & (slot_cycle <= 6'd14);
-    wire [3:0] command_step  = slot_cycle[3:0] + 4'd1;
-    wire [2:0] command_index = command_next ? 3'd0 : command_step[3:1];
-    wire       command_half  = ~command_next & command_step[0];
-
     wire [11:0] command_fields = candidates[18*command_index+6 +: 12];
     wire [4:0]  command_line   = command_fields[4:0] + 5'd12 + {2'b00, command_half, 2'b00};
 
@@ -165,7 +253,6 @@ module memc_search #(
     wire [3:0] patch_offset;
     wire [4:0] patch_line;
 
-    wire       candidate_read = command_next | command_slot;
     wire [3:0] read_rows   = patch_read ? patch_rows : candidate_read ? 4'b1111 : 4'b0000;
     wire [2:0] read_word   = patch_read ? patch_word : command_fields[7:5];
     wire [3:0] read_offset = patch_read ? patch_offset : command_fields[11:8];
@@ -197,7 +284,6 @@ module memc_search #(
     // Candidate SAD
     // ==================================================================
 
-    // The rows of candidate c, half h are in the window at cycle 2c+h+2.
     // Stage 1 takes differences and pair sums, stage 2 two sums of 16,
     // stage 3 the half and the candidate sum, stage 4 the winner.
     function [7:0] absolute_difference(input [7:0] first, input [7:0] second);
@@ -208,13 +294,7 @@ module memc_search #(
         end
     endfunction
 
-    wire score_first  = search_slot & (slot_cycle >= 6'd2) & (slot_cycle <= 6'd17);
-    wire score_second = search_slot & (slot_cycle >= 6'd3) & (slot_cycle <= 6'd18);
-    wire score_half   = search_slot & (slot_cycle >= 6'd4) & (slot_cycle <= 6'd18) & ~slot_cycle[0];
-    wire score_total  = search_slot & (slot_cycle >= 6'd5) & (slot_cycle <= 6'd19) & slot_cycle[0];
-    wire score_choice = search_slot & (slot_cycle >= 6'd6) & (slot_cycle <= 6'd20) & ~slot_cycle[0];
-
-    wire [255:0] block_half = slot_cycle[0] ? current_block[511:256] : current_block[255:0];
+    wire [255:0] block_half = upper_half ? current_block[511:256] : current_block[255:0];
     wire [143:0] pair_sums;
 
     genvar pair;
@@ -295,10 +375,7 @@ module memc_search #(
     // ==================================================================
 
     // Candidates 4, 6 and 7 carry the penalty; a tie keeps the lower index.
-    wire [5:0]  choice_step  = slot_cycle - 6'd6;
-    wire [2:0]  choice_index = choice_step[3:1];
-    wire        penalised    = (choice_index == 3'd4) | (choice_index == 3'd6) | (choice_index == 3'd7);
-    wire [14:0] score        = {1'b0, candidate_sum} + (penalised ? {5'd0, penalty} : 15'd0);
+    wire [14:0] score       = {1'b0, candidate_sum} + (penalised ? {5'd0, penalty} : 15'd0);
 
     wire [46:0] winner_kept;
     wire [14:0] best_score  = winner_kept[46:32];
@@ -306,7 +383,7 @@ module memc_search #(
     wire [17:0] winner      = winner_kept[17:0];
 
     // The compare selects the data, so it stays off the clock-gate enable.
-    wire        take        = (choice_index == 3'd0) | (score < best_score);
+    wire        take        = choice_first | (score < best_score);
     wire [46:0] winner_next = take ? {score, candidate_sum, candidates[18*choice_index +: 18]} : winner_kept;
 
     memc_gated_reg #(.WIDTH(47)) u_winner (
@@ -325,28 +402,30 @@ module memc_search #(
     wire block_taken;
 
     memc_refine #(.REFINE_LANES(REFINE_LANES)) u_refine (
-        .clk          (clk),
-        .rst          (rst),
-        .enable       (enable),
-        .scan_en      (scan_en),
-        .slot_cycle   (slot_cycle),
-        .search_slot  (search_slot),
-        .winner       (winner),
-        .winner_sad   (winner_sad),
-        .x_min        (x_min),
-        .x_max        (x_max),
-        .y_min        (y_min),
-        .y_max        (y_max),
-        .rows         (window_rows),
-        .block        (current_block),
-        .patch_read   (patch_read),
-        .patch_rows   (patch_rows),
-        .patch_word   (patch_word),
-        .patch_offset (patch_offset),
-        .patch_line   (patch_line),
-        .block_taken  (block_taken),
-        .final_vector (final_vector),
-        .final_sad    (final_sad)
+        .clk              (clk),
+        .rst              (rst),
+        .enable           (enable),
+        .scan_en          (scan_en),
+        .slot_cycle       (slot_cycle),
+        .lead_in          (lead_in),
+        .search_slot      (search_slot),
+        .next_block_valid (next_block_valid),
+        .winner           (winner),
+        .winner_sad       (winner_sad),
+        .x_min            (x_min),
+        .x_max            (x_max),
+        .y_min            (y_min),
+        .y_max            (y_max),
+        .rows             (window_rows),
+        .block            (current_block),
+        .patch_read       (patch_read),
+        .patch_rows       (patch_rows),
+        .patch_word       (patch_word),
+        .patch_offset     (patch_offset),
+        .patch_line       (patch_line),
+        .block_taken      (block_taken),
+        .final_vector     (final_vector),
+        .final_sad        (final_sad)
     );
 
     // ==================================================================
@@ -356,6 +435,40 @@ module memc_search #(
     always @(posedge clk) begin
         if (!rst && block_swap && search_slot)
             assert (block_taken) else $error("memc_search: block register swaps before the lanes took the block");
+    end
+
+    // registered decodes against the slot signals of their own cycle
+    wire buffer_due = next_search & (slot_cycle >= 6'd22) & (slot_cycle <= 6'd37);
+    wire rows_due   = (slot_cycle == 6'd22) | (slot_cycle == 6'd23) | ((slot_cycle >= 6'd31) & (slot_cycle <= 6'd38));
+    wire read_due   = (next_search & slot_end) | (search_slot & (slot_cycle <= 6'd14));
+    wire [3:0] command_step = slot_cycle[3:0] + 4'd1;
+    wire [5:0] choice_step  = slot_cycle - 6'd6;
+
+    always @(posedge clk) begin
+        if (!rst && enable) begin
+            assert (lead_seen == lead_in || slot_cycle == 6'd1) else $error("memc_search: lead-in flag");
+            assert (block_swap == (next_search & slot_end)) else $error("memc_search: block swap decode");
+            assert ((buffer_write | buffer_read) == buffer_due) else $error("memc_search: block buffer decode");
+            assert (buffer_write == (buffer_due & (slot_cycle <= 6'd29))) else $error("memc_search: block buffer write decode");
+            assert ((|shadow_load) == (next_search & rows_due)) else $error("memc_search: shadow decode");
+            assert (candidate_read == read_due) else $error("memc_search: command decode");
+            assert (score_first == (search_slot & (slot_cycle >= 6'd2) & (slot_cycle <= 6'd17))) else $error("memc_search: stage 1 decode");
+            assert (score_second == (search_slot & (slot_cycle >= 6'd3) & (slot_cycle <= 6'd18))) else $error("memc_search: stage 2 decode");
+            assert (score_half == (search_slot & (slot_cycle >= 6'd4) & (slot_cycle <= 6'd18) & ~slot_cycle[0])) else $error("memc_search: half decode");
+            assert (score_total == (search_slot & (slot_cycle >= 6'd5) & (slot_cycle <= 6'd19) & slot_cycle[0])) else $error("memc_search: total decode");
+            assert (score_choice == (search_slot & (slot_cycle >= 6'd6) & (slot_cycle <= 6'd20) & ~slot_cycle[0])) else $error("memc_search: winner decode");
+            if (buffer_write | buffer_read)
+                assert (buffer_row == slot_cycle[2:0] + 3'd2 && buffer_first == (slot_cycle == 6'd22 || slot_cycle == 6'd30)) else $error("memc_search: block buffer row");
+            if (|shadow_load)
+                assert (beat_rows == (slot_cycle <= 6'd23)) else $error("memc_search: shadow source");
+            if (candidate_read)
+                assert (command_index == (slot_end ? 3'd0 : command_step[3:1]) && command_half == (~slot_end & command_step[0])) else $error("memc_search: command index");
+            if (score_first)
+                assert (upper_half == slot_cycle[0]) else $error("memc_search: block half");
+            if (score_choice)
+                assert (choice_index == choice_step[3:1] && choice_first == (choice_index == 3'd0) &&
+                        penalised == (choice_index == 3'd4 || choice_index == 3'd6 || choice_index == 3'd7)) else $error("memc_search: winner index");
+        end
     end
 
 endmodule
