@@ -33,6 +33,11 @@ signoff run signoff/poteau_memc.toml --only lock,design,bench,mutants -j 4 \
 function_job=$!
 trap 'kill $function_job 2>/dev/null || true' EXIT
 
+# The sign-off bench runs without the RTL's assertions, so the same runs
+# are repeated here with them on.
+step "bench with assertions"
+scripts/run_bench_assert.sh build/ci/bench_assert
+
 # ======================================================================
 # Flow through global placement
 # ======================================================================
