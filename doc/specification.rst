@@ -593,6 +593,14 @@ fakeram_256x64           2      16.72 x 42.00      1,404
 total                    9      --                 11,690
 =======================  =====  =================  ==========
 
+The first synthesis with four lanes gave 12,574 um2 of standard cells,
+counted at the size of their scan flops. With the macros that is 24,264
+um2, which at 54% needs a core of 44,900 um2, so 250.7 x 179.1 um. Rounded
+up to whole rows and sites, the core is 252.72 x 179.28 um (53.6% at the
+floorplan) inside a die of 257.04 x 183.60 um. The plan's estimate of
+226 x 161 um assumed about 8,000 um2 of cells; the refinement lanes alone
+take more than that.
+
 11.2 Placement
 --------------
 

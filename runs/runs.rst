@@ -14,4 +14,6 @@ ideal. Area is the standard-cell area with taps, without macros.
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 r01    5df3718         detailed place   -87.8     -6,639     21.6 ideal  --        --         16,368
+r02    684259b         detailed place   -152.5    -7,763     20.5 ideal  --        --         13,616
+r03    5660f8f         detailed place   -36.0     -36        23.1 ideal  --        --         13,251
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========

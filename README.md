@@ -1,0 +1,101 @@
+# Poteau-MEMC
+
+`poteau_memc` is the motion-extrapolation engine of an AR display
+controller: a flat ASAP7 hard macro that estimates one motion vector per
+8x8 luma block of each rendered frame (2560x1440 per eye, both eyes, 60 Hz)
+and renders the frame again half a frame later for the 120 Hz panel. It
+runs at 1.0625 GHz at the slow corner, with nine SRAM macros, on a fixed
+slot of 45 cycles per block.
+
+![placed layout](runs/layout.png)
+
+The design is **not signed off**. It has reached detailed placement (run
+r03); clock tree, routing, GDS and the whole sign-off run are still to come.
+
+## Targets and results
+
+Each figure names the run that made it (see `runs/runs.rst`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, slow corner, after routing | 941.18 ps, WNS >= 0 | not routed yet | -- |
+| placed timing, `func`, trial target | WNS no worse than -47 ps | -36.0 ps, 1 failing endpoint | r03 |
+| placed timing, `shift`, 100 MHz | met | +4,192 ps | r03 |
+| cycles per block | at most 45 | 45 | bench `workload`, 5660f8f |
+| stall run equals the unstalled run | in number and value | equal | bench `stall`, 5660f8f |
+| refinement lanes | 4 to 8 | 4 (two passes) | r01, r02 |
+| placed cells | about 50,000 (estimate) | 92,523 | r03 |
+| starting utilisation | 54% | 53.6% at floorplan, 55.1% placed | r03 |
+| outline aspect | 1.4 | 1.400 (257.04 x 183.60 um) | r03 |
+| signal layers | M1 to M7 | M1 to M7 in the settings | r03 |
+| SLVT share | at most 32% | 19.0% | r03 |
+| static IR drop | at most 3% per rail | not measured yet | -- |
+| hold at FF | met | not measured yet | -- |
+
+The placed cell count is nearly twice the estimate: each refinement lane is
+about 11,000 cells at four lanes (64 absolute differences and a 64-input
+adder tree for two neighbours), and the search core is 54,000 of the
+92,500 cells. Run records are in `runs/`, with their table in
+`runs/runs.rst`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | block specification, interface specification, design review findings |
+| `rtl/` | Verilog RTL, one module per file |
+| `tb/` | top-level testbench; SRAM and clock-gate models |
+| `model/` | Python reference model, case generator and schedule check |
+| `tests/cases/` | generated test inputs and expected outputs |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
+| `flow/` | ORFS synthesis settings and the Tcl stages after it |
+| `scripts/` | flow stage driver, CI recipe, floorplan and utilisation checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | table of runs, run records, layout picture |
+
+## Tools
+
+The project needs the tools installed on the build machine: OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
+`read_slang`, Verilator 5, Python 3 with NumPy, and the `signoff` command,
+which is the project's sign-off. Only a `SIGNOFF PASS` from `signoff` counts
+as signed off.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It checks the reference model, runs `signoff run signoff/poteau_memc.toml
+--only lock,design,bench,mutants`, repeats the bench with the RTL's
+assertions on (the sign-off bench builds without them), takes the flow
+through global placement, runs `signoff run --early` on the placed database
+and holds it to the floorplan and scan targets. It takes about 35 minutes,
+most of it timing-driven global placement.
+
+Other targets:
+
+| Target | Does |
+|---|---|
+| `make synth` | ORFS synthesis at the slow corner |
+| `make floorplan`, `make pdn`, `make scan` | outline and macros, power grid, scan flops |
+| `make gpl`, `make place` | global placement, then chains and detailed placement |
+| `python3 model/make_cases.py --out tests/cases` | regenerate the cases from the model |
+| `scripts/run_bench_assert.sh` | the twelve bench runs with the RTL's assertions on |
+| `scripts/report_utilisation.sh DB`, `scripts/check_floorplan.sh DB` | utilisation and SLVT share; floorplan and scan targets |
+
+A stage is rebuilt when the content of its inputs changes; `make do-STAGE`
+forces one. `build/` is a link to a cache folder outside the checkout.
+
+## Status
+
+Done: specification (`doc/specification.rst`, `doc/interface.rst`), design
+review table, reference model and cases, full RTL at full size, testbench
+of twelve runs, coverage and mutants passing, constraints by mode, flow to
+detailed placement with placed timing within 5% of the period.
+
+Open: clock tree, routing, GDS, hand-off views and the whole sign-off run;
+the one placed path of r03 that misses by 36 ps; four surviving mutants
+that change no output for a legal input (`doc/verification.rst`). The RTL
+is not frozen yet.
