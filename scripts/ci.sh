@@ -38,6 +38,10 @@ trap 'kill $function_job 2>/dev/null || true' EXIT
 step "bench with assertions"
 scripts/run_bench_assert.sh build/ci/bench_assert
 
+# Four-state simulation: no control output unknown after reset
+step "four-state reset simulation"
+scripts/xcheck_sim.sh
+
 # ======================================================================
 # Flow through global placement
 # ======================================================================
