@@ -39,6 +39,14 @@ stitch: gpl
 place: stitch
 	$(STAGE) place
 
+.PHONY: cts grt
+
+cts: place
+	$(STAGE) cts
+
+grt: cts
+	$(STAGE) grt
+
 # Restart one stage from the previous database, for example make do-gpl
 do-%:
 	$(STAGE) --force $*

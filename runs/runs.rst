@@ -16,4 +16,5 @@ Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflo
 r01    5df3718         detailed place   -87.8     -6,639     21.6 ideal  --        --         16,368
 r02    684259b         detailed place   -152.5    -7,763     20.5 ideal  --        --         13,616
 r03    5660f8f         detailed place   -36.0     -36        23.1 ideal  --        --         13,251
+r04    5660f8f         global route     -195.2    -7,821     -97.4       0         --         13,979
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========

@@ -131,6 +131,27 @@ STAGES = {
              "--lef", *LEFS, "--report", str(REPORTS / "3_place_cells.rpt")],
         ],
     },
+    "cts": {
+        "inputs": lambda: [RESULTS / "3_place.odb", sdc_file(), "flow/cts.tcl", "flow/report_cts.tcl",
+                           "flow/platform.tcl", "scripts/report_clock_skew.tcl"],
+        "outputs": ["4_cts.odb"],
+        "commands": lambda: [
+            openroad("cts.tcl"),
+            openroad("report_cts.tcl"),
+            ["openroad", "-exit", "-no_splash", "-threads", NUM_CORES,
+             str(ROOT / "scripts" / "report_clock_skew.tcl")],
+        ],
+    },
+    "grt": {
+        "inputs": lambda: [RESULTS / "4_cts.odb", sdc_file(), "flow/global_route.tcl", "flow/platform.tcl",
+                           "scripts/congestion_image.py"],
+        "outputs": ["5_grt.odb"],
+        "commands": lambda: [
+            openroad("global_route.tcl"),
+            [sys.executable, str(ROOT / "scripts" / "congestion_image.py"), str(RESULTS / "5_grt.guide"),
+             str(REPORTS / "5_grt_congestion.png")],
+        ],
+    },
 }
 ORDER = list(STAGES)
 

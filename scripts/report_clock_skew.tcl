@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------
+# report_clock_skew.tcl   Clock insertion delay and skew by sink group
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow platform.tcl]
+
+set database $flow_dir/4_cts.odb
+if {[info exists ::env(SKEW_DB)]} {
+    set database $::env(SKEW_DB)
+}
+if {![file readable $database]} {
+    error "skew: cannot read $database"
+}
+
+read_db $database
+if {[ord::get_db_block] eq "NULL"} {
+    error "skew: $database holds no block"
+}
+read_views
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ======================================================================
+# Sinks by clock and group
+# ======================================================================
+
+# The arrival of a pin is the midpoint of its early and late rise, the
+# same reference as the port budgets.
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {abs($early) > 1e6 || abs($late) > 1e6} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+set groups {flops {SDF* DFF*} CLK gates ICG* CLK srams fakeram* clk}
+set arrivals [dict create]
+set unclocked {}
+set sram_names {}
+
+foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    foreach {group patterns pin_name} $groups {
+        set hit 0
+        foreach pattern $patterns {
+            if {[string match $pattern $master]} {
+                set hit 1
+            }
+        }
+        if {!$hit} {
+            continue
+        }
+        set pin ""
+        foreach candidate [get_pins -of_objects $inst] {
+            if {[get_property $candidate lib_pin_name] eq $pin_name} {
+                set pin $candidate
+            }
+        }
+        if {$pin eq ""} {
+            error "skew: [get_full_name $inst] has no pin $pin_name"
+        }
+        set clocks [get_property $pin clocks]
+        set time [arrival $pin]
+        if {[llength $clocks] != 1 || $time eq ""} {
+            lappend unclocked [get_full_name $inst]/$pin_name
+            break
+        }
+        set clock [get_full_name [lindex $clocks 0]]
+        dict lappend arrivals [list $clock $group] $time
+        if {$group eq "srams"} {
+            lappend sram_names [list [get_full_name $inst] $clock $time]
+        }
+        break
+    }
+}
+
+if {[llength $unclocked] > 0} {
+    error "skew: [llength $unclocked] sinks without exactly one clock, first [lrange $unclocked 0 4]"
+}
+if {[dict size $arrivals] == 0} {
+    error "skew: no clock sinks found in $database"
+}
+if {[llength $sram_names] == 0} {
+    error "skew: no SRAM clock pins found in $database"
+}
+
+# ======================================================================
+# Report
+# ======================================================================
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set lines {}
+lappend lines "Clock arrival at SS, midpoint of early and late, propagated clocks (ps)"
+lappend lines "database $database"
+lappend lines ""
+lappend lines [format "%-10s %-7s %6s %9s %9s %9s %9s" clock group sinks min mean max skew]
+
+set register_mean [dict create]
+set clocks [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 0}]]
+foreach clock $clocks {
+    if {![dict exists $arrivals [list $clock flops]]} {
+        error "skew: $clock reaches no flop"
+    }
+    dict set register_mean $clock [mean [dict get $arrivals [list $clock flops]]]
+    foreach group {flops gates srams} {
+        if {![dict exists $arrivals [list $clock $group]]} {
+            continue
+        }
+        set values [dict get $arrivals [list $clock $group]]
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        lappend lines [format "%-10s %-7s %6d %9.1f %9.1f %9.1f %9.1f" \
+            $clock $group [llength $values] $low [mean $values] $high [expr {$high - $low}]]
+    }
+}
+
+# A negative offset means the SRAM is clocked ahead of the registers.
+lappend lines ""
+lappend lines [format "%-64s %9s %9s" "SRAM clock pin" arrival offset]
+set offsets {}
+foreach entry [lsort -index 0 $sram_names] {
+    lassign $entry name clock time
+    set offset [expr {$time - [dict get $register_mean $clock]}]
+    lappend offsets $offset
+    lappend lines [format "%-64s %9.1f %9.1f" $name/clk $time $offset]
+}
+lappend lines [format "%-64s %9s %9.1f" "mean SRAM offset" "" [mean $offsets]]
+
+set text [join $lines \n]
+puts $text
+if {[info exists ::env(REPORTS_DIR)]} {
+    set report [open [file join $::env(REPORTS_DIR) [file rootname [file tail $database]]_skew.rpt] w]
+    puts $report $text
+    close $report
+}
