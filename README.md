@@ -9,8 +9,11 @@ slot of 45 cycles per block.
 
 ![placed layout](runs/layout.png)
 
-The design is **not signed off**. It has reached detailed placement (run
-r03); clock tree, routing, GDS and the whole sign-off run are still to come.
+The design is **not signed off**. Its timing target is met to within 5% at
+detailed placement (run r03), and a first clock tree and global route exist
+(run r04, no overflow, timing not yet repaired after routing); detailed
+routing, GDS, the hand-off views and the whole sign-off run are still to
+come.
 
 ## Targets and results
 
@@ -18,7 +21,8 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, after routing | 941.18 ps, WNS >= 0 | not routed yet | -- |
+| core clock, slow corner, after routing | 941.18 ps, WNS >= 0 | -195 ps at global route, unrepaired | r04 |
+| SRAM clock lead over mean register arrival | about 60 ps | 47 ps mean (35 to 59) | r04 |
 | placed timing, `func`, trial target | WNS no worse than -47 ps | -36.0 ps, 1 failing endpoint | r03 |
 | placed timing, `shift`, 100 MHz | met | +4,192 ps | r03 |
 | cycles per block | at most 45 | 45 | bench `workload`, 5660f8f |
@@ -81,6 +85,7 @@ Other targets:
 | `make synth` | ORFS synthesis at the slow corner |
 | `make floorplan`, `make pdn`, `make scan` | outline and macros, power grid, scan flops |
 | `make gpl`, `make place` | global placement, then chains and detailed placement |
+| `make cts`, `make grt` | clock tree with repair, global route (no repair after it yet) |
 | `python3 model/make_cases.py --out tests/cases` | regenerate the cases from the model |
 | `scripts/run_bench_assert.sh` | the twelve bench runs with the RTL's assertions on |
 | `scripts/report_utilisation.sh DB`, `scripts/check_floorplan.sh DB` | utilisation and SLVT share; floorplan and scan targets |
@@ -95,7 +100,8 @@ review table, reference model and cases, full RTL at full size, testbench
 of twelve runs, coverage and mutants passing, constraints by mode, flow to
 detailed placement with placed timing within 5% of the period.
 
-Open: clock tree, routing, GDS, hand-off views and the whole sign-off run;
+Open: repair after global route, detailed routing, GDS, hand-off views and
+the whole sign-off run;
 the one placed path of r03 that misses by 36 ps; four surviving mutants
 that change no output for a legal input (`doc/verification.rst`). The RTL
 is not frozen yet.
