@@ -1,8 +1,10 @@
 # ----------------------------------------------------------------------
-# global_route.tcl   Global routing, congestion and timing read-out
+# global_route.tcl   Global routing, repair on the router's parasitics
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_taps.tcl]
 
 set ::clock_tree_built 1
 open_stage 4_cts.odb
@@ -10,6 +12,7 @@ set_thread_count $num_cores
 set_propagated_clock [all_clocks]
 
 set reports $::env(REPORTS_DIR)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # ======================================================================
 # Routing
@@ -26,37 +29,127 @@ set_global_routing_layer_adjustment M3-M7 0.10
 pin_access
 global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose
 
-write_guides $flow_dir/5_grt.guide
-write_db $flow_dir/5_grt.odb
-
 # ======================================================================
-# Timing
+# Timing summary
 # ======================================================================
 
 # The port budgets follow the mean register arrival, which needs the
-# wires, so the SDC is read again once they are estimated.
+# wires, so the SDC is read again once they are estimated. Setup is read
+# at the slow corner and hold at the fast one, with 5% derates.
+proc timing_summary {title} {
+    estimate_parasitics -global_routing
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_signoff_derates
+    set lines [list "== $title"]
+    lappend lines [format "%-32s %10.1f ps" "WNS setup" [worst_slack -max]]
+    lappend lines [format "%-32s %10.1f ps" "TNS setup" [total_negative_slack -max]]
+    lappend lines [format "%-32s %10d" "failing setup endpoints" [sta::endpoint_violation_count max]]
+    lappend lines [format "%-32s %10.1f ps" "WNS hold" [worst_slack -min]]
+    lappend lines [format "%-32s %10d" "failing hold endpoints" [sta::endpoint_violation_count min]]
+    unset_case_analysis [get_ports scan_en]
+    lappend lines [format "%-32s %10.1f ps" "WNS hold, scan_en free" [worst_slack -min]]
+    lappend lines [format "%-32s %10d" "failing hold, scan_en free" [sta::endpoint_violation_count min]]
+    set_case_analysis 0 [get_ports scan_en]
+    lappend lines [format "%-32s %10d" "instances" [llength [[ord::get_db_block] getInsts]]]
+    set text [join $lines \n]
+    puts $text
+    return $text
+}
+
+set summary [list [timing_summary "after global route"]]
+
+# ======================================================================
+# Late gated branches
+# ======================================================================
+
+# On the router's wires some trees below a clock gate arrive up to
+# 140 ps after the mean register, which the placement estimate did not
+# show (stage 1 to stage 2 of the refinement lanes lost 187 ps of skew).
+# Each gate whose registers' mean arrival is more than gate_limit late
+# is moved to an earlier tree net by that amount, then the branch is
+# read again on its new route and corrected once more.
+set gate_limit  25.0
+set gate_window 10.0
+
+proc retap_late_gates {gates} {
+    global_route -start_incremental
+    set register_mean [register_mean]
+    set taps [tree_taps]
+    set moved {}
+    foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+        set name [get_full_name $gate]
+        if {[llength $gates] > 0 && $name ni $gates} {
+            continue
+        }
+        set gate_clock [lib_pin $gate CLK]
+        if {[get_full_name [get_property $gate_clock clocks]] ne "core_clk"} {
+            continue
+        }
+        set sinks [gate_sinks $gate]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set late [expr {[mean [lmap pin $sinks {arrival $pin}]] - $register_mean}]
+        if {abs($late) <= $::gate_limit || ([llength $gates] == 0 && $late < 0)} {
+            continue
+        }
+        set target [expr {[arrival $gate_clock] - $late}]
+        lassign [move_gate $gate_clock $target $taps $::gate_window] net distance
+        puts [format "grt: %-64s late %6.1f ps, gate on %s, %.0f um away" $name $late $net $distance]
+        lappend moved $name
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_grt_congestion_taps.rpt
+    estimate_parasitics -global_routing
+    return $moved
+}
+
 estimate_parasitics -global_routing
-read_constraints
-set_propagated_clock [all_clocks]
-set_signoff_derates
+set moved [retap_late_gates {}]
+puts "grt: [llength $moved] clock gates moved"
+if {[llength $moved] > 0} {
+    retap_late_gates $moved
+}
+lappend summary [timing_summary "after moving late clock gates"]
 
-set report_path $reports/5_grt.rpt
-set report [open $report_path w]
-puts $report [format "%-32s %10.1f ps" "WNS setup" [worst_slack -max]]
-puts $report [format "%-32s %10.1f ps" "TNS setup" [total_negative_slack -max]]
-puts $report [format "%-32s %10d" "failing setup endpoints" [sta::endpoint_violation_count max]]
-puts $report [format "%-32s %10.1f ps" "WNS hold" [worst_slack -min]]
-puts $report [format "%-32s %10d" "failing hold endpoints" [sta::endpoint_violation_count min]]
+# ======================================================================
+# Repair
+# ======================================================================
 
+# scan_en is freed, as in the earlier stages, so that the shift paths get
+# hold buffers too. Each repair is followed by legalisation and by
+# routing again only the nets that it touched.
+proc reroute_changed {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_grt_congestion_repair.rpt
+}
+
+estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-puts $report [format "%-32s %10.1f ps" "WNS hold, scan_en free" [worst_slack -min]]
-puts $report [format "%-32s %10d" "failing hold, scan_en free" [sta::endpoint_violation_count min]]
+repair_design -verbose
+reroute_changed
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -verbose
+reroute_changed
+
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 8 -verbose
+reroute_changed
 set_case_analysis 0 [get_ports scan_en]
+
+global_connect
+check_placement -verbose
+write_guides $flow_dir/5_grt.guide
+write_db $flow_dir/5_grt.odb
+
+lappend summary [timing_summary "after repair"]
+set report [open $reports/5_grt.rpt w]
+puts $report [join $summary \n\n]
 close $report
 
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} \
     > $reports/5_grt_paths.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} \
     > $reports/5_grt_hold_paths.rpt
-
-puts [exec cat $report_path]

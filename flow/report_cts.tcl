@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
 open_stage 4_cts.odb
@@ -19,7 +20,7 @@ estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Slow corner with 5% derates on cells and nets, early and late
+# Setup at the slow corner, hold at the fast one, 5% derates early and late
 set_signoff_derates
 
 set report_path $::env(REPORTS_DIR)/4_cts.rpt

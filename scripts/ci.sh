@@ -25,10 +25,10 @@ step() {
 step "reference model"
 python3 model/check_model.py
 
-# The bench and its mutants need only the RTL, so they run beside the
+# The bench, its coverage and its mutants need only the RTL, so they run beside the
 # flow. Their verdict is read after it.
-step "sign-off: lock, design, bench, mutants (beside the flow)"
-signoff run signoff/poteau_memc.toml --only lock,design,bench,mutants -j 4 \
+step "sign-off: lock, design, bench, coverage, mutants (beside the flow)"
+signoff run signoff/poteau_memc.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out $out/signoff_function >$out/signoff_function.log 2>&1 &
 function_job=$!
 trap 'kill $function_job 2>/dev/null || true' EXIT
@@ -73,7 +73,7 @@ scripts/check_floorplan_selftest.sh "$placed"
 # Function verdict
 # ======================================================================
 
-step "sign-off: lock, design, bench, mutants"
+step "sign-off: lock, design, bench, coverage, mutants"
 status=0
 wait $function_job || status=$?
 trap - EXIT

@@ -3,6 +3,18 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow platform.tcl]
+source [file join [file dirname [info script]] .. flow corners.tcl]
+
+# One corner a session (SKEW_CORNER = slow or fast), so that no arrival
+# mixes the two corners' delays.
+set skew_corner slow
+if {[info exists ::env(SKEW_CORNER)] && $::env(SKEW_CORNER) ne ""} {
+    set skew_corner $::env(SKEW_CORNER)
+}
+if {$skew_corner ni {slow fast}} {
+    error "skew: SKEW_CORNER must be slow or fast, not $skew_corner"
+}
+set ::env(FLOW_CORNERS) $skew_corner
 
 set database $flow_dir/4_cts.odb
 if {[info exists ::env(SKEW_DB)]} {
@@ -20,7 +32,15 @@ read_views
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Placement parasitics before routing; from global route on, the router's
+# (SKEW_PARASITICS = global_routing), or a SPEF file (SKEW_SPEF).
+if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
+    read_spef $::env(SKEW_SPEF)
+} elseif {[info exists ::env(SKEW_PARASITICS)] && $::env(SKEW_PARASITICS) eq "global_routing"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # ======================================================================
 # Sinks by clock and group
@@ -97,7 +117,7 @@ proc mean {values} {
 }
 
 set lines {}
-lappend lines "Clock arrival at SS, midpoint of early and late, propagated clocks (ps)"
+lappend lines "Clock arrival at the $skew_corner corner, midpoint of early and late, propagated clocks (ps)"
 lappend lines "database $database"
 lappend lines ""
 lappend lines [format "%-10s %-7s %6s %9s %9s %9s %9s" clock group sinks min mean max skew]
@@ -136,7 +156,7 @@ lappend lines [format "%-64s %9s %9.1f" "mean SRAM offset" "" [mean $offsets]]
 set text [join $lines \n]
 puts $text
 if {[info exists ::env(REPORTS_DIR)]} {
-    set report [open [file join $::env(REPORTS_DIR) [file rootname [file tail $database]]_skew.rpt] w]
+    set report [open [file join $::env(REPORTS_DIR) [file rootname [file tail $database]]_skew_$skew_corner.rpt] w]
     puts $report $text
     close $report
 }
