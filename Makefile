@@ -2,10 +2,12 @@
 # Makefile   Physical flow and CI entry of poteau_memc
 # ----------------------------------------------------------------------
 
-# Runs repeat exactly only at a fixed thread count. REFINE_LANES, when
+# Runs repeat exactly only at a fixed thread count: NUM_CORES for every
+# stage but detailed routing, ROUTE_CORES for that. REFINE_LANES, when
 # given, overrides the RTL's lane count.
-NUM_CORES ?= 4
-export NUM_CORES REFINE_LANES
+NUM_CORES   ?= 4
+ROUTE_CORES ?= 12
+export NUM_CORES ROUTE_CORES REFINE_LANES
 
 STAGE = python3 scripts/flow_stage.py
 
@@ -39,7 +41,7 @@ stitch: gpl
 place: stitch
 	$(STAGE) place
 
-.PHONY: cts grt
+.PHONY: cts grt route finish gds
 
 cts: place
 	$(STAGE) cts
@@ -47,9 +49,31 @@ cts: place
 grt: cts
 	$(STAGE) grt
 
+route: grt
+	$(STAGE) route
+
+finish: route
+	$(STAGE) finish
+
+gds: finish
+	$(STAGE) gds
+
 # Restart one stage from the previous database, for example make do-gpl
 do-%:
 	$(STAGE) --force $*
+
+.PHONY: views
+
+# Hand-off LEF, Liberty, netlist, SPEF and SDC in build/views
+views: gds
+	$(STAGE) views
+
+# Sign-off and the own checks on the final results, summary in
+# build/signoff_own/summary.txt
+.PHONY: signoff
+
+signoff: gds
+	bash scripts/signoff_all.sh
 
 # ======================================================================
 # Continuous integration

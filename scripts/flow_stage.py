@@ -16,13 +16,19 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
 WORK = ROOT / "build" / "flow"
-VARIANT = pathlib.PurePath("asap7", "poteau_memc", "base")
+# A variant other than base keeps its databases and stamps apart, for a
+# trial that starts from a copy of a base database.
+VARIANT_NAME = os.environ.get("FLOW_VARIANT", "base")
+VARIANT = pathlib.PurePath("asap7", "poteau_memc", VARIANT_NAME)
 RESULTS = WORK / "results" / VARIANT
 REPORTS = WORK / "reports" / VARIANT
 LOGS = WORK / "logs" / VARIANT
-STAMPS = WORK / "stamps"
+STAMPS = WORK / "stamps" if VARIANT_NAME == "base" else WORK / "stamps" / VARIANT_NAME
 
 NUM_CORES = os.environ.get("NUM_CORES", "4")
+# Detailed routing scales with threads where the other stages hardly do,
+# so it has its own pinned count.
+ROUTE_CORES = os.environ.get("ROUTE_CORES", "12")
 REFINE_LANES = os.environ.get("REFINE_LANES", "")
 
 # The platform list is replaced on make's command line, because the
@@ -51,12 +57,12 @@ def sdc_file():
     return os.environ.get("FLOW_SDC", str(ROOT / "constraints" / "func.sdc"))
 
 
-def openroad(script):
-    return ["openroad", "-exit", "-no_splash", "-threads", NUM_CORES, str(ROOT / "flow" / script)]
+def openroad(script, threads=None):
+    return ["openroad", "-exit", "-no_splash", "-threads", threads or NUM_CORES, str(ROOT / "flow" / script)]
 
 
-def synth_commands():
-    orfs = [
+def orfs_make(*targets):
+    return [
         "make", "-f", str(FLOW_HOME / "Makefile"),
         f"DESIGN_CONFIG={ROOT / 'flow' / 'config.mk'}",
         f"WORK_HOME={WORK}",
@@ -65,9 +71,45 @@ def synth_commands():
         f"REFINE_LANES={REFINE_LANES}",
         f"RTL_FILES={' '.join(rtl_files())}",
         f"FLOW_SDC={sdc_file()}",
-        "do-yosys-canonicalize", "do-yosys",
+        *targets,
     ]
-    return [orfs]
+
+
+def skew_commands(database, parasitics):
+    """Clock skew and insertion delay, one session for each corner."""
+    return [
+        ["env", f"SKEW_DB={database}", f"SKEW_CORNER={corner}", f"SKEW_PARASITICS={parasitics}",
+         "openroad", "-exit", "-no_splash", "-threads", NUM_CORES,
+         str(ROOT / "scripts" / "report_clock_skew.tcl")]
+        for corner in ("slow", "fast")
+    ]
+
+
+def views_database():
+    return os.environ.get("VIEWS_DB", str(RESULTS / "6_final.odb"))
+
+
+VIEWS = pathlib.Path(os.environ.get("VIEWS_DIR", str(ROOT / "build" / "views")))
+VIEW_FILES = ["poteau_memc.lef", "poteau_memc_ss.lib", "poteau_memc_ff.lib", "poteau_memc.v",
+              "poteau_memc_ss.spef", "poteau_memc_ff.spef", "poteau_memc.sdc"]
+
+
+def views_commands():
+    """Liberty and SPEF one corner a session, then LEF, netlist and SDC."""
+    places = [f"VIEWS_DB={views_database()}", f"VIEWS_DIR={VIEWS}"]
+    timing = [
+        ["env", *places, f"VIEWS_CORNER={corner}", *openroad("views_timing.tcl")]
+        for corner in ("slow", "fast")
+    ]
+    return [
+        *timing,
+        ["env", *places, *openroad("views_abstract.tcl")],
+        [sys.executable, str(ROOT / "scripts" / "check_views.py"), str(VIEWS)],
+    ]
+
+
+def synth_commands():
+    return [orfs_make("do-yosys-canonicalize", "do-yosys")]
 
 
 def netlist_commands():
@@ -132,25 +174,59 @@ STAGES = {
         ],
     },
     "cts": {
-        "inputs": lambda: [RESULTS / "3_place.odb", sdc_file(), "flow/cts.tcl", "flow/report_cts.tcl",
-                           "flow/platform.tcl", "scripts/report_clock_skew.tcl"],
-        "outputs": ["4_cts.odb"],
+        "inputs": lambda: [RESULTS / "3_place.odb", sdc_file(), "flow/cts.tcl", "flow/cts_hold.tcl",
+                           "flow/clock_taps.tcl", "flow/report_cts.tcl", "flow/platform.tcl",
+                           "flow/corners.tcl", "scripts/report_clock_skew.tcl"],
+        "outputs": ["4_1_cts.odb", "4_cts.odb"],
         "commands": lambda: [
             openroad("cts.tcl"),
+            openroad("cts_hold.tcl"),
             openroad("report_cts.tcl"),
-            ["openroad", "-exit", "-no_splash", "-threads", NUM_CORES,
-             str(ROOT / "scripts" / "report_clock_skew.tcl")],
+            *skew_commands(RESULTS / "4_cts.odb", "placement"),
         ],
     },
     "grt": {
         "inputs": lambda: [RESULTS / "4_cts.odb", sdc_file(), "flow/global_route.tcl", "flow/platform.tcl",
-                           "scripts/congestion_image.py"],
+                           "flow/corners.tcl", "flow/clock_taps.tcl",
+                           "scripts/congestion_image.py", "scripts/report_clock_skew.tcl"],
         "outputs": ["5_grt.odb"],
         "commands": lambda: [
             openroad("global_route.tcl"),
             [sys.executable, str(ROOT / "scripts" / "congestion_image.py"), str(RESULTS / "5_grt.guide"),
              str(REPORTS / "5_grt_congestion.png")],
+            *skew_commands(RESULTS / "5_grt.odb", "global_routing"),
         ],
+    },
+    "route": {
+        "inputs": lambda: [RESULTS / "5_grt.odb", "flow/detail_route.tcl", "flow/platform.tcl"],
+        "settings": lambda: [ROUTE_CORES],
+        "outputs": ["5_route.odb"],
+        "commands": lambda: [openroad("detail_route.tcl", ROUTE_CORES)],
+    },
+    "finish": {
+        "inputs": lambda: [RESULTS / "5_route.odb", "flow/finish.tcl", "flow/platform.tcl",
+                           "scripts/flow_image.py"],
+        "outputs": ["6_final.odb", "6_final.def", "6_final.v"],
+        "commands": lambda: [
+            openroad("finish.tcl"),
+            ["env", f"IMAGE_DEF={RESULTS / '6_final.def'}", f"IMAGE_PNG={REPORTS / '6_final.png'}",
+             "klayout", "-zz", "-r", str(ROOT / "scripts" / "flow_image.py")],
+        ],
+    },
+    "gds": {
+        "inputs": lambda: [RESULTS / "6_final.def", "flow/config.mk"],
+        "outputs": ["6_final.gds"],
+        "tools": [["klayout", "-v"]],
+        "commands": lambda: [orfs_make("do-gds")],
+    },
+    # The hand-off views leave the results folder, so their outputs are
+    # absolute paths. VIEWS_PARASITICS = placement serves unrouted trials only.
+    "views": {
+        "inputs": lambda: [views_database(), sdc_file(), "flow/views_timing.tcl", "flow/views_abstract.tcl",
+                           "flow/platform.tcl", "flow/corners.tcl", "scripts/check_views.py"],
+        "settings": lambda: [NUM_CORES, os.environ.get("VIEWS_PARASITICS", "extraction")],
+        "outputs": [str(VIEWS / name) for name in VIEW_FILES],
+        "commands": views_commands,
     },
 }
 ORDER = list(STAGES)
@@ -190,7 +266,7 @@ def run(stage, force):
 
     environment = dict(os.environ,
                        FLOW_HOME=str(FLOW_HOME), FLOW_DIR=str(RESULTS), REPORTS_DIR=str(REPORTS),
-                       FLOW_SDC=sdc_file(), NUM_CORES=NUM_CORES, REFINE_LANES=REFINE_LANES,
+                       FLOW_SDC=sdc_file(), NUM_CORES=NUM_CORES, ROUTE_CORES=ROUTE_CORES, REFINE_LANES=REFINE_LANES,
                        FLOW_LIBS=" ".join(SLOW_LIBS + MACRO_LIBS), TMPDIR="/tmp")
     log_path = LOGS / f"{stage}.log"
     start = time.time()

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -229,14 +230,16 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--given", nargs="*", default=[], help="cells modelled elsewhere")
-    parser.add_argument("--empty", nargs="*", default=[], help="physical cells without pins")
+    parser.add_argument("--empty", nargs="*", default=[],
+                        help="physical cells without pins, as names or patterns (FILLER*)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     netlist = read_text(args.netlist)
     used = set(re.findall(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\\?\S+\s*\(", netlist, re.MULTILINE))
     used -= {"module", "input", "output", "wire", "assign", "reg", "inout"}
-    wanted = used - set(args.given) - set(args.empty)
+    empty = {name for name in used if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.empty)}
+    wanted = used - set(args.given) - empty
 
     bodies = {}
     for path in args.liberty:
@@ -250,12 +253,11 @@ def main():
         fail(f"no Liberty cell for {', '.join(missing)}")
 
     with open(args.out, "w") as handle:
-        for name in sorted(args.empty):
-            if name in used:
-                handle.write(f"module {name} ();\nendmodule\n")
+        for name in sorted(empty):
+            handle.write(f"module {name} ();\nendmodule\n")
         for name in sorted(bodies):
             handle.write(cell_model(name, bodies[name]))
-    print(f"liberty_models: {len(bodies)} cells written to {args.out}")
+    print(f"liberty_models: {len(bodies)} cells and {len(empty)} physical cells written to {args.out}")
 
 
 if __name__ == "__main__":

@@ -4,8 +4,9 @@
 
 # Run by scripts/report_utilisation.sh, which sets REPORT_DB and reads
 # the verdict on the last line. Utilisation counts cells, taps and macros
-# over the core, fillers aside. The SLVT share counts logic cells only,
-# so taps and fillers are left out of it.
+# over the core. Fillers and decaps (LEF class CORE SPACER) are reported
+# on their own line and left out of it. The SLVT share counts logic cells
+# only, so taps, fillers and the SLVT decaps are left out of it.
 
 set slvt_limit 32.0
 
@@ -32,12 +33,15 @@ proc area_um2 {master} {
 # Areas and counts
 # ======================================================================
 
-set cell_area  0.0
-set tap_area   0.0
-set macro_area 0.0
+set cell_area   0.0
+set tap_area    0.0
+set macro_area  0.0
+set filler_area 0.0
 set cells         0
 set slvt_cells    0
 set macros        0
+set taps          0
+set fillers       0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -46,10 +50,13 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$master getType] eq "CORE_SPACER"} {
+        set filler_area [expr {$filler_area + [area_um2 $master]}]
+        incr fillers
         continue
     }
     if {[$master getType] eq "CORE_WELLTAP"} {
         set tap_area [expr {$tap_area + [area_um2 $master]}]
+        incr taps
         continue
     }
     set cell_area [expr {$cell_area + [area_um2 $master]}]
@@ -67,7 +74,19 @@ if {$core_area <= 0 || $cells == 0} {
     exit 1
 }
 
+set row_area 0.0
+foreach row [$block getRows] {
+    set site [$row getSite]
+    set row_area [expr {$row_area + double([$row getSiteCount]) * [$site getWidth] * [$site getHeight] / ($dbu * $dbu)}]
+}
+if {$row_area <= 0} {
+    puts "$db_path has no rows"
+    puts "utilisation report: FAIL"
+    exit 1
+}
+
 set utilisation [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set row_fill    [expr {100 * ($cell_area + $tap_area + $filler_area) / $row_area}]
 set slvt_share  [expr {100.0 * $slvt_cells / $cells}]
 
 # ======================================================================
@@ -79,9 +98,14 @@ puts [format "%-22s %12.1f um2"    "core area"    $core_area]
 puts [format "%-22s %12.1f um2"    "cell area"    $cell_area]
 puts [format "%-22s %12.1f um2"    "tap area"     $tap_area]
 puts [format "%-22s %12.1f um2"    "macro area"   $macro_area]
+puts [format "%-22s %12.1f um2"    "filler area"  $filler_area]
 puts [format "%-22s %12d"          "cells"        $cells]
+puts [format "%-22s %12d"          "taps"         $taps]
+puts [format "%-22s %12d"          "fillers"      $fillers]
 puts [format "%-22s %12d"          "macros"       $macros]
 puts [format "%-22s %12.1f %%"     "utilisation"  $utilisation]
+puts [format "%-22s %12.1f um2"    "row area"     $row_area]
+puts [format "%-22s %12.1f %%"     "rows filled"  $row_fill]
 puts [format "%-22s %12d"          "SLVT cells"   $slvt_cells]
 puts [format "%-22s %12.1f %% (limit %.0f %%)" "SLVT share" $slvt_share $slvt_limit]
 

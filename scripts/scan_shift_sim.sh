@@ -1,20 +1,37 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# scan_shift_sim.sh   Scan-shift simulation of the placed netlist
+# scan_shift_sim.sh   Scan-shift simulation of a stitched netlist
 # ----------------------------------------------------------------------
 #
-# Usage: scripts/scan_shift_sim.sh [NETLIST [DATABASE]]
+# Usage: scripts/scan_shift_sim.sh [--mutate cut|swap | --selftest] [NETLIST [DATABASE]]
 # Defaults are 3_place.v and 3_place.odb of the flow. The chains are
 # read from the database and the netlist is simulated, so a netlist
-# that lost a chain connection fails the shift.
+# that lost a chain connection fails the shift. --mutate simulates a
+# copy with one chain cut or two chains crossed, which must fail;
+# --selftest runs both and passes only when both fail on their chains.
+# SCAN_SIM_WORK replaces the work folder.
 
 set -euo pipefail
+
+mode=plain
+case "${1:-}" in
+    --mutate)
+        mode=$2
+        shift 2
+        [[ $mode == cut || $mode == swap ]] || { echo "scan_shift_sim: --mutate takes cut or swap" >&2; exit 2; }
+        ;;
+    --selftest)
+        mode=selftest
+        shift
+        ;;
+esac
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$root/build/flow/results/asap7/poteau_memc/base
 netlist=$(realpath -m "${1:-$results/3_place.v}")
 database=$(realpath -m "${2:-$results/3_place.odb}")
-work=$root/build/scan_sim/$(basename "$netlist" .v)
+work=$(realpath -m "${SCAN_SIM_WORK:-$root/build/scan_sim/$(basename "$netlist" .v)}")
+[ "$mode" = plain ] || work=${work}_$mode
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 export TMPDIR=/tmp
 
@@ -30,6 +47,34 @@ for file in "$netlist" "$database"; do
 done
 mkdir -p "$work"
 start=$(date +%s)
+
+# ======================================================================
+# Self-test
+# ======================================================================
+
+# Each broken copy must build and then mismatch on the chains it broke,
+# so a failure of the build or of the trace does not count.
+if [ "$mode" = selftest ]; then
+    for mutation in cut swap; do
+        status=0
+        SCAN_SIM_WORK=${work%_selftest} "$0" --mutate $mutation "$netlist" "$database" \
+            >"$work/$mutation.log" 2>&1 || status=$?
+        [ "$status" -ne 0 ] || fail "the $mutation copy passed the shift"
+        case $mutation in
+            cut)  broken="5" ;;
+            swap) broken="3 12" ;;
+        esac
+        for chain in $broken; do
+            grep -Eq "^scan_shift_tb: chain +$chain +length .* mismatches [1-9]" "$work/$mutation.log" \
+                || { tail -n 5 "$work/$mutation.log" >&2; fail "the $mutation copy did not mismatch on chain $chain"; }
+        done
+        echo "scan_shift_sim: $mutation copy fails on chain ${broken// / and }, as it must"
+    done
+    trap - ERR
+    echo "scan_shift_sim: self-test $(( $(date +%s) - start )) s"
+    echo "scan_shift_sim: self-test PASS"
+    exit 0
+fi
 
 # ======================================================================
 # Chains from the database
@@ -141,7 +186,9 @@ paste -s -d ' ' <(awk '{ printf "%s:%s:%s\n", $1, $2, $3 }' "$work/chains.txt") 
 # ======================================================================
 
 # Logic cells and flops come from the Liberty functions at run time. The
-# clock gate and the SRAMs use the project's models.
+# clock gate and the SRAMs use the project's models. Taps, fillers and
+# decaps have no Liberty view and no pins in the netlist, so they are
+# empty modules.
 libraries=()
 for group in AO INVBUF OA SEQ SIMPLE; do
     for vt in LVT RVT SLVT; do
@@ -152,7 +199,14 @@ for group in AO INVBUF OA SEQ SIMPLE; do
 done
 python3 "$root/scripts/liberty_models.py" "$netlist" --liberty "${libraries[@]}" \
     --given ICGx1_ASAP7_75t_R fakeram_256x128 fakeram7_64x256 fakeram_256x64 \
-    --empty TAPCELL_ASAP7_75t_L --out "$work/cells.v"
+    --empty 'TAPCELL*' 'FILLER*' 'DECAP*' --out "$work/cells.v"
+
+simulated=$netlist
+if [[ $mode == cut || $mode == swap ]]; then
+    simulated=$work/$(basename "$netlist" .v)_$mode.v
+    python3 "$root/scripts/scan_chain_mutate.py" "$netlist" "$mode" "$simulated" \
+        || fail "cannot write the $mode copy"
+fi
 
 # ======================================================================
 # Build and run
@@ -162,7 +216,7 @@ python3 "$root/scripts/liberty_models.py" "$netlist" --liberty "${libraries[@]}"
 timeout 1200 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
     --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift \
-    "$root/tb/scan_shift_tb.v" "$netlist" "$work/cells.v" \
+    "$root/tb/scan_shift_tb.v" "$simulated" "$work/cells.v" \
     "$root"/tb/models/ICGx1_ASAP7_75t_R.v "$root"/tb/models/fakeram*.v \
     >"$work/build.log" 2>&1 || { tail -n 20 "$work/build.log" >&2; fail "Verilator build failed"; }
 built=$(date +%s)
@@ -177,4 +231,4 @@ if [ "$status" -ne 0 ] || ! grep -q '^scan_shift_tb: 17 chains, .* no mismatch' 
     fail "shift mismatch or simulation error (exit $status)"
 fi
 trap - ERR
-echo "scan_shift_sim: $(basename "$netlist") PASS"
+echo "scan_shift_sim: $(basename "$simulated") PASS"

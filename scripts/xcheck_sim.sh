@@ -5,7 +5,8 @@
 #
 # Usage: scripts/xcheck_sim.sh [FILE.v ...]
 # A file given replaces the RTL file of the same name in design.json,
-# which is how a broken copy is checked.
+# which is how a broken copy is checked. XCHECK_WORK replaces the work
+# folder.
 
 set -euo pipefail
 
@@ -57,7 +58,7 @@ models=("$root"/tb/models/ICGx1_ASAP7_75t_R.v "$root"/tb/models/fakeram*.v)
 # Build and run
 # ======================================================================
 
-work=$root/build/scan_sim/xcheck
+work=$(realpath -m "${XCHECK_WORK:-$root/build/scan_sim/xcheck}")
 [ $# -eq 0 ] || work=$work/$(basename "$1" .v)
 mkdir -p "$work"
 start=$(date +%s)
