@@ -39,6 +39,10 @@ BW must be a multiple of 4 from 32 to 320, and BH lies from 2 to 180. The
 frame geometry is a register setting, so the same netlist runs the small
 frames of the testbench.
 
+The RTL that this specification describes is frozen. A later change to it
+needs a reason from a timing or layout report, a review finding or a
+failing test.
+
 2 Function
 ==========
 

@@ -44,9 +44,11 @@ set sram_lead      60.0
 set arrival_window 10.0
 
 # The new wire adds its own delay, so the choice is made a second time
-# from the arrivals with the gate on its new net.
-proc move_sram_gates {} {
-    set register_mean [register_mean]
+# from the arrivals with the gate on its new net. The register mean is
+# taken once, before the first move: recomputed for the second pass it
+# moved by 7 ps, and the choice within the 10 ps window then left the
+# SRAMs from 21 ps early to 24 ps late.
+proc move_sram_gates {register_mean} {
     set taps [tree_taps]
     set moved 0
     foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
@@ -70,8 +72,9 @@ proc move_sram_gates {} {
     estimate_parasitics -placement
 }
 
-move_sram_gates
-move_sram_gates
+set register_mean [register_mean]
+move_sram_gates $register_mean
+move_sram_gates $register_mean
 
 detailed_placement
 

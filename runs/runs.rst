@@ -17,4 +17,5 @@ r01    5df3718         detailed place   -87.8     -6,639     21.6 ideal  --     
 r02    684259b         detailed place   -152.5    -7,763     20.5 ideal  --        --         13,616
 r03    5660f8f         detailed place   -36.0     -36        23.1 ideal  --        --         13,251
 r04    5660f8f         global route     -195.2    -7,821     -97.4       0         --         13,979
+r05    before d5badf2  global route     -121.1    -1,036     -24.2 FF    0         --         --
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========

@@ -9,11 +9,13 @@ slot of 45 cycles per block.
 
 ![placed layout](runs/layout.png)
 
-The design is **not signed off**. Its timing target is met to within 5% at
-detailed placement (run r03), and a first clock tree and global route exist
-(run r04, no overflow, timing not yet repaired after routing); detailed
-routing, GDS, the hand-off views and the whole sign-off run are still to
-come.
+The design is **not signed off**. The placed design meets its trial target
+(run r03). Run r05 took it through a clock tree repaired for hold at both
+corners and a global route repaired on the router's parasitics, where
+setup still misses by 121 ps because the trees below some clock gates
+arrive late on the routed wires. Detailed routing of r05 had not ended
+when this was written, so there is no GDS, no hand-off view from a routed
+layout and no whole sign-off run yet.
 
 ## Targets and results
 
@@ -21,8 +23,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, after routing | 941.18 ps, WNS >= 0 | -195 ps at global route, unrepaired | r04 |
-| SRAM clock lead over mean register arrival | about 60 ps | 47 ps mean (35 to 59) | r04 |
+| core clock, slow corner, after routing | 941.18 ps, WNS >= 0 | -121.1 ps at global route after repair (TNS -1,036 ps) | r05 |
+| hold at FF | met | -24.2 ps at global route after repair, 10 endpoints | r05 |
+| SRAM clock lead over mean register arrival | about 60 ps | 51.8 ps mean at SS (41.8 to 63.4), 57.1 at FF | r05 |
 | placed timing, `func`, trial target | WNS no worse than -47 ps | -36.0 ps, 1 failing endpoint | r03 |
 | placed timing, `shift`, 100 MHz | met | +4,192 ps | r03 |
 | cycles per block | at most 45 | 45 | bench `workload`, 5660f8f |
@@ -34,7 +37,6 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | signal layers | M1 to M7 | M1 to M7 in the settings | r03 |
 | SLVT share | at most 32% | 19.0% | r03 |
 | static IR drop | at most 3% per rail | not measured yet | -- |
-| hold at FF | met | not measured yet | -- |
 
 The placed cell count is nearly twice the estimate: each refinement lane is
 about 11,000 cells at four lanes (64 absolute differences and a 64-input
@@ -72,7 +74,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It checks the reference model, runs `signoff run signoff/poteau_memc.toml
---only lock,design,bench,mutants`, repeats the bench with the RTL's
+--only lock,design,bench,coverage,mutants`, repeats the bench with the RTL's
 assertions on (the sign-off bench builds without them), takes the flow
 through global placement, runs `signoff run --early` on the placed database
 and holds it to the floorplan and scan targets. It takes about 35 minutes,
@@ -85,23 +87,36 @@ Other targets:
 | `make synth` | ORFS synthesis at the slow corner |
 | `make floorplan`, `make pdn`, `make scan` | outline and macros, power grid, scan flops |
 | `make gpl`, `make place` | global placement, then chains and detailed placement |
-| `make cts`, `make grt` | clock tree with repair, global route (no repair after it yet) |
+| `make cts`, `make grt` | clock tree with setup repair at SS and hold repair at SS and FF; global route with repair |
+| `make route`, `make finish`, `make gds` | detailed route; fill, decap, final database, DEF and netlist; GDS |
+| `make views` | hand-off LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views` |
+| `make signoff` | everything to GDS, then `signoff run signoff/poteau_memc.toml` and the own checks (scan shift on the final netlist with its self-test, four-state reset simulation, utilisation and SLVT share, clock skew per corner), summary in `build/signoff_own/summary.txt` |
 | `python3 model/make_cases.py --out tests/cases` | regenerate the cases from the model |
 | `scripts/run_bench_assert.sh` | the twelve bench runs with the RTL's assertions on |
 | `scripts/report_utilisation.sh DB`, `scripts/check_floorplan.sh DB` | utilisation and SLVT share; floorplan and scan targets |
 
 A stage is rebuilt when the content of its inputs changes; `make do-STAGE`
-forces one. `build/` is a link to a cache folder outside the checkout.
+forces one. `FLOW_VARIANT=NAME python3 scripts/flow_stage.py STAGE` runs a
+stage in a separate variant folder from a copied database. `build/` is a
+link to a cache folder outside the checkout. Detailed routing of the full
+block takes more than 3.5 hours at 12 threads and about 40 GB of memory.
 
 ## Status
 
 Done: specification (`doc/specification.rst`, `doc/interface.rst`), design
 review table, reference model and cases, full RTL at full size, testbench
-of twelve runs, coverage and mutants passing, constraints by mode, flow to
-detailed placement with placed timing within 5% of the period.
+of twelve runs, coverage and mutants passing (coverage now in CI),
+constraints by mode, flow stages from synthesis to GDS, hand-off view and
+`make signoff` targets.
 
-Open: repair after global route, detailed routing, GDS, hand-off views and
-the whole sign-off run;
-the one placed path of r03 that misses by 36 ps; four surviving mutants
-that change no output for a legal input (`doc/verification.rst`). The RTL
-is not frozen yet.
+The RTL is frozen at commit 5660f8f (the files under `rtl/` have not
+changed since). A later RTL change needs a reason from a timing or layout
+report, a review finding or a failing test, and is recorded in the run
+table.
+
+Open: the setup and hold misses after global route (r05); detailed
+routing, GDS, the views from a routed layout and the whole sign-off run,
+with `signoff/pending` listing its misses; four surviving mutants that
+change no output for a legal input (`doc/verification.rst`). The `views`
+stage and the own skew and extraction scripts of `make signoff` have been
+run only on unrouted databases.
