@@ -14,8 +14,10 @@ route with repair, and detailed route, to reach a first routed layout. It
 ran with the stages as they stood just before commit d5badf2: the same
 stages, except that ``cts.tcl`` had its SRAM gate moves inline (before they
 moved to ``clock_taps.tcl``) and ``global_route.tcl`` did not yet move late
-clock gates. The clock tree and global route ran at 4 threads, detailed
-routing at 12.
+clock gates. Run again from the same placed database as the ``taps``
+variant, the committed ``cts`` stage gave the same timing, buffer counts,
+cell count and SRAM offsets after the tree. The clock tree and global
+route ran at 4 threads, detailed routing at 12.
 
 2 Changes against r04
 =====================
