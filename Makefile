@@ -4,10 +4,12 @@
 
 # Runs repeat exactly only at a fixed thread count: NUM_CORES for every
 # stage but detailed routing, ROUTE_CORES for that. REFINE_LANES, when
-# given, overrides the RTL's lane count.
-NUM_CORES   ?= 4
-ROUTE_CORES ?= 12
-export NUM_CORES ROUTE_CORES REFINE_LANES
+# given, overrides the RTL's lane count. ROUTE_END_ITER caps the detailed
+# router's passes (see flow/detail_route.tcl).
+NUM_CORES      ?= 4
+ROUTE_CORES    ?= 12
+ROUTE_END_ITER ?= 15
+export NUM_CORES ROUTE_CORES ROUTE_END_ITER REFINE_LANES
 
 STAGE = python3 scripts/flow_stage.py
 

@@ -29,6 +29,8 @@ NUM_CORES = os.environ.get("NUM_CORES", "4")
 # Detailed routing scales with threads where the other stages hardly do,
 # so it has its own pinned count.
 ROUTE_CORES = os.environ.get("ROUTE_CORES", "12")
+# Search-and-repair passes of the detailed router (see detail_route.tcl)
+ROUTE_END_ITER = os.environ.get("ROUTE_END_ITER", "15")
 REFINE_LANES = os.environ.get("REFINE_LANES", "")
 
 # The platform list is replaced on make's command line, because the
@@ -199,7 +201,7 @@ STAGES = {
     },
     "route": {
         "inputs": lambda: [RESULTS / "5_grt.odb", "flow/detail_route.tcl", "flow/platform.tcl"],
-        "settings": lambda: [ROUTE_CORES],
+        "settings": lambda: [ROUTE_CORES, ROUTE_END_ITER],
         "outputs": ["5_route.odb"],
         "commands": lambda: [openroad("detail_route.tcl", ROUTE_CORES)],
     },
@@ -266,7 +268,8 @@ def run(stage, force):
 
     environment = dict(os.environ,
                        FLOW_HOME=str(FLOW_HOME), FLOW_DIR=str(RESULTS), REPORTS_DIR=str(REPORTS),
-                       FLOW_SDC=sdc_file(), NUM_CORES=NUM_CORES, ROUTE_CORES=ROUTE_CORES, REFINE_LANES=REFINE_LANES,
+                       FLOW_SDC=sdc_file(), NUM_CORES=NUM_CORES, ROUTE_CORES=ROUTE_CORES, ROUTE_END_ITER=ROUTE_END_ITER,
+                       REFINE_LANES=REFINE_LANES,
                        FLOW_LIBS=" ".join(SLOW_LIBS + MACRO_LIBS), TMPDIR="/tmp")
     log_path = LOGS / f"{stage}.log"
     start = time.time()
