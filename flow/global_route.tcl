@@ -100,17 +100,27 @@ proc retap_late_gates {gates} {
         lappend moved $name
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_grt_congestion_taps.rpt
+
+    # The pin moves leave nets marked for new parasitics that the router's
+    # estimate does not clear, and the next repair command stops on them
+    # (EST-0104). The placement estimate clears the marks first.
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     return $moved
 }
 
-estimate_parasitics -global_routing
-set moved [retap_late_gates {}]
-puts "grt: [llength $moved] clock gates moved"
-if {[llength $moved] > 0} {
-    retap_late_gates $moved
+# The moves are taken only with GRT_MOVE_GATES = 1. With them, the
+# repair_design that follows stopped with EST-0104 (inconsistent
+# parasitics state) in run r06, so they stay off until that is solved.
+if {$::env(GRT_MOVE_GATES)} {
+    estimate_parasitics -global_routing
+    set moved [retap_late_gates {}]
+    puts "grt: [llength $moved] clock gates moved"
+    if {[llength $moved] > 0} {
+        retap_late_gates $moved
+    }
+    lappend summary [timing_summary "after moving late clock gates"]
 }
-lappend summary [timing_summary "after moving late clock gates"]
 
 # ======================================================================
 # Repair

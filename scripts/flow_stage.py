@@ -31,6 +31,8 @@ NUM_CORES = os.environ.get("NUM_CORES", "4")
 ROUTE_CORES = os.environ.get("ROUTE_CORES", "12")
 # Search-and-repair passes of the detailed router (see detail_route.tcl)
 ROUTE_END_ITER = os.environ.get("ROUTE_END_ITER", "15")
+# Late clock gates moved to earlier tree nets after global routing (1) or not (0)
+GRT_MOVE_GATES = os.environ.get("GRT_MOVE_GATES", "0")
 REFINE_LANES = os.environ.get("REFINE_LANES", "")
 
 # The platform list is replaced on make's command line, because the
@@ -191,6 +193,7 @@ STAGES = {
         "inputs": lambda: [RESULTS / "4_cts.odb", sdc_file(), "flow/global_route.tcl", "flow/platform.tcl",
                            "flow/corners.tcl", "flow/clock_taps.tcl",
                            "scripts/congestion_image.py", "scripts/report_clock_skew.tcl"],
+        "settings": lambda: [NUM_CORES, GRT_MOVE_GATES],
         "outputs": ["5_grt.odb"],
         "commands": lambda: [
             openroad("global_route.tcl"),
@@ -268,8 +271,8 @@ def run(stage, force):
 
     environment = dict(os.environ,
                        FLOW_HOME=str(FLOW_HOME), FLOW_DIR=str(RESULTS), REPORTS_DIR=str(REPORTS),
-                       FLOW_SDC=sdc_file(), NUM_CORES=NUM_CORES, ROUTE_CORES=ROUTE_CORES, ROUTE_END_ITER=ROUTE_END_ITER,
-                       REFINE_LANES=REFINE_LANES,
+                       FLOW_SDC=sdc_file(), NUM_CORES=NUM_CORES, ROUTE_CORES=ROUTE_CORES,
+                       ROUTE_END_ITER=ROUTE_END_ITER, GRT_MOVE_GATES=GRT_MOVE_GATES, REFINE_LANES=REFINE_LANES,
                        FLOW_LIBS=" ".join(SLOW_LIBS + MACRO_LIBS), TMPDIR="/tmp")
     log_path = LOGS / f"{stage}.log"
     start = time.time()

@@ -7,7 +7,8 @@
 # at the end when any of them failed or could not run. For trials on
 # other results, FINAL_NETLIST, FINAL_DB and OWN_OUT replace the inputs
 # and the output folder, and SIGNOFF_ONLY and SIGNOFF_OUT are passed to
-# the sign-off command as --only and --out.
+# the sign-off command as --only and --out. The run writes its figures
+# to runs/signoff.csv (--record) unless SIGNOFF_RECORD is 0.
 
 set -uo pipefail
 
@@ -63,6 +64,7 @@ step "sign-off"
 signoff_args=()
 [ -z "${SIGNOFF_ONLY:-}" ] || signoff_args+=(--only "$SIGNOFF_ONLY")
 [ -z "${SIGNOFF_OUT:-}" ] || signoff_args+=(--out "$SIGNOFF_OUT")
+[ "${SIGNOFF_RECORD:-1}" = 0 ] || signoff_args+=(--record)
 signoff run signoff/poteau_memc.toml "${signoff_args[@]}" 2>&1 | tee "$out/signoff.log"
 status=${PIPESTATUS[0]}
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff.log" | tail -n 1 \
