@@ -133,4 +133,27 @@ report_worst_slack -min -digits 1
 
 set liberty $views_dir/poteau_memc_$suffix.lib
 write_timing_model -library_name poteau_memc_$suffix -cell_name poteau_memc $liberty
+
+# Supply pins as pg_pin groups
+#
+# write_timing_model lists VDD and VSS as plain inputs. They are turned
+# into pg_pin groups with a voltage map at the corner's supply, so that
+# the top's power intent and the LEF agree with the model.
+set handle [open $liberty]
+set text [read $handle]
+close $handle
+if {![regexp {\n([ \t]*)nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> indent volts]} {
+    error "views: $liberty has no nom_voltage"
+}
+foreach {supply kind level} [list VDD primary_power $volts VSS primary_ground 0.0] {
+    set group "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $kind;\n    }"
+    set count [regsub -all "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}" $text $group text]
+    if {$count != 1} {
+        error "views: $liberty has $count pin groups for $supply, expected one"
+    }
+    regsub {(\n\s*nom_voltage\s*:[^\n]*)} $text "\\1\n${indent}voltage_map($supply, $level);" text
+}
+set handle [open $liberty w]
+puts -nonewline $handle $text
+close $handle
 puts "views: $liberty and $spef written at the $corner corner from $database ($parasitics)"

@@ -137,7 +137,15 @@ def read_liberty(path):
         raise ViewError(f"{path}: {len(cells)} cells named {DESIGN}, expected one")
     ports = {}
     timed = set()
+    supplies = {}
+    maps = set(re.findall(r"^\s*voltage_map\s*\(\s*(\w+)\s*,", "".join(library.text), re.M))
     for group in cells[0].children:
+        if group.kind == "pg_pin":
+            if group.attribute("voltage_name") not in maps:
+                raise ViewError(f"{path}: pg_pin {group.name} has voltage_name {group.attribute('voltage_name')}, "
+                                f"which no voltage_map defines")
+            supplies[group.name] = group.attribute("pg_type")
+            continue
         if group.kind not in ("pin", "bus"):
             continue
         if any(child.kind == "timing" for child in group.children):
@@ -155,7 +163,7 @@ def read_liberty(path):
             if group.name in ports:
                 raise ViewError(f"{path}: {group.name} is declared twice")
             ports[group.name] = (direction, set(types[bus_type]))
-    return ports, timed
+    return ports, timed, supplies
 
 
 # ======================================================================
@@ -211,16 +219,18 @@ def main():
     lef_ports, supplies = read_lef(paths["lef"])
     views = {"lef": lef_ports, "netlist": read_netlist(paths["netlist"])}
 
-    # write_timing_model lists the supply terminals as plain inputs without
-    # arcs. They are compared with the LEF's supply pins, not as signals.
+    # Each LEF supply pin must be a pg_pin of the same kind in both models.
+    kinds = {"POWER": "primary_power", "GROUND": "primary_ground"}
     for kind in ("slow liberty", "fast liberty"):
-        ports, timed = read_liberty(paths[kind])
-        for name in supplies:
+        ports, timed, pg_pins = read_liberty(paths[kind])
+        for name, (use, layers) in supplies.items():
             if name in ports:
-                if ports[name] != ("input", None) or name in timed:
-                    raise ViewError(f"{paths[kind]}: supply pin {name} should be an untimed input, found {describe(ports[name])}"
-                                    f"{' with arcs' if name in timed else ''}")
-                del ports[name]
+                raise ViewError(f"{paths[kind]}: supply pin {name} is a signal pin, not a pg_pin")
+            if pg_pins.get(name) != kinds.get(use):
+                raise ViewError(f"{paths[kind]}: supply pin {name} ({use} in the LEF) has pg_type {pg_pins.get(name)}")
+        extra = sorted(set(pg_pins) - set(supplies))
+        if extra:
+            raise ViewError(f"{paths[kind]}: pg_pins {', '.join(extra)} are not supply pins of the LEF")
         views[kind] = ports
 
     uses = sorted(use for use, layers in supplies.values())
