@@ -2,8 +2,12 @@
 # poteau_memc.toml   Sign-off configuration of the flat block
 # ----------------------------------------------------------------------
 
-include = "signoff/poteau_memc.limits.toml"
-design  = "design.json"
+include  = "signoff/poteau_memc.limits.toml"
+design   = "design.json"
+
+# About 110,000 placed cells and a 257 x 184 um layout, so every tool
+# gets three times its stock time-out.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/poteau_memc/base/1_synth.v"
