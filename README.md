@@ -23,8 +23,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, after routing | 941.18 ps, WNS >= 0 | -121.1 ps at global route after repair (TNS -1,036 ps) | r05 |
-| hold at FF | met | -24.2 ps at global route after repair, 10 endpoints | r05 |
+| core clock, slow corner, after routing | 941.18 ps, WNS >= 0 | -130.8 ps at sign-off (TNS -5.66 ns, 282 endpoints) | r07 |
+| hold at FF, after routing | met | -27.3 ps at sign-off, 10 endpoints | r07 |
+| core clock at global route, next flow | 941.18 ps | -89.9 ps, hold met | r08 |
 | SRAM clock lead over mean register arrival | about 60 ps | 51.8 ps mean at SS (41.8 to 63.4), 57.1 at FF | r05 |
 | placed timing, `func`, trial target | WNS no worse than -47 ps | -36.0 ps, 1 failing endpoint | r03 |
 | placed timing, `shift`, 100 MHz | met | +4,192 ps | r03 |
@@ -36,7 +37,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | outline aspect | 1.4 | 1.400 (257.04 x 183.60 um) | r03 |
 | signal layers | M1 to M7 | M1 to M7 in the settings | r03 |
 | SLVT share | at most 32% | 19.0% | r03 |
-| static IR drop | at most 3% per rail | not measured yet | -- |
+| static IR drop | at most 3% per rail | VDD 1.93%, VSS 0.53% | r07 |
+| power, workload at TT | -- | 90.5 mW (SRAMs 68.0 mW) | r07 |
+| utilisation after routing | -- | 57.6%, 103,549 placed cells | r07 |
 
 The placed cell count is nearly twice the estimate: each refinement lane is
 about 11,000 cells at four lanes (64 absolute differences and a 64-input
@@ -88,9 +91,9 @@ Other targets:
 | `make floorplan`, `make pdn`, `make scan` | outline and macros, power grid, scan flops |
 | `make gpl`, `make place` | global placement, then chains and detailed placement |
 | `make cts`, `make grt` | clock tree with setup repair at SS and hold repair at SS and FF; global route with repair |
-| `make route`, `make finish`, `make gds` | detailed route; fill, decap, final database, DEF and netlist; GDS |
+| `make route`, `make finish`, `make gds` | detailed route (at most `ROUTE_END_ITER` passes, 15 by default); fill, decap, final database, DEF and netlist; GDS |
 | `make views` | hand-off LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | everything to GDS, then `signoff run signoff/poteau_memc.toml` and the own checks (scan shift on the final netlist with its self-test, four-state reset simulation, utilisation and SLVT share, clock skew per corner), summary in `build/signoff_own/summary.txt` |
+| `make signoff` | everything to GDS, then `signoff run signoff/poteau_memc.toml --record` and the own checks (scan shift on the final netlist with its self-test, four-state reset simulation, utilisation and SLVT share, clock skew per corner), summary in `build/signoff_own/summary.txt` |
 | `python3 model/make_cases.py --out tests/cases` | regenerate the cases from the model |
 | `scripts/run_bench_assert.sh` | the twelve bench runs with the RTL's assertions on |
 | `scripts/report_utilisation.sh DB`, `scripts/check_floorplan.sh DB` | utilisation and SLVT share; floorplan and scan targets |
@@ -99,7 +102,10 @@ A stage is rebuilt when the content of its inputs changes; `make do-STAGE`
 forces one. `FLOW_VARIANT=NAME python3 scripts/flow_stage.py STAGE` runs a
 stage in a separate variant folder from a copied database. `build/` is a
 link to a cache folder outside the checkout. Detailed routing of the full
-block takes more than 3.5 hours at 12 threads and about 40 GB of memory.
+block takes 3.5 to 4.5 hours at 12 threads and about 39 GB of memory, and
+`make signoff` about 35 minutes after the GDS. `GRT_MOVE_GATES=1` moves
+late clock gates to earlier tree nets after global routing (runs r06 and
+r08).
 
 ## Status
 
@@ -114,9 +120,19 @@ changed since). A later RTL change needs a reason from a timing or layout
 report, a review finding or a failing test, and is recorded in the run
 table.
 
-Open: the setup and hold misses after global route (r05); detailed
-routing, GDS, the views from a routed layout and the whole sign-off run,
-with `signoff/pending` listing its misses; four surviving mutants that
-change no output for a legal input (`doc/verification.rst`). The `views`
-stage and the own skew and extraction scripts of `make signoff` have been
-run only on unrouted databases.
+The first GDS and the first whole sign-off run are in run r07, with the
+verdict FAIL: 23 checks pass, and routing, lvs, slack, clocks and
+electrical fail. Every miss stands in `signoff/pending` with its figure.
+The own checks of `make signoff` ran on the routed layout too (scan shift
+through all 17 chains of the final netlist passes).
+
+Open: setup (-130.8 ps) and hold (-27.3 ps) after routing; 56 router
+markers and 10 shorts left by the capped detailed route, in one spot of
+the search core; an overloaded clock leaf in the fill unit (245.9 ps of
+clock slew); 340 data slew misses; 41 ports without a buffer; an ECO stage
+on the routed database, which does not exist yet. Run r08 keeps scan
+chains within clock gates and moves late gates, and meets hold at global
+route with -89.9 ps of setup; the flow takes both for the next route, so
+the committed stitch stage no longer reproduces the layout of r07 (made at
+commit 63b1eb9). Four surviving mutants change no output for a legal input
+(`doc/verification.rst`).
