@@ -109,9 +109,9 @@ proc retap_late_gates {gates} {
     return $moved
 }
 
-# The moves are taken only with GRT_MOVE_GATES = 1. With them, the
-# repair_design that follows stopped with EST-0104 (inconsistent
-# parasitics state) in run r06, so they stay off until that is solved.
+# GRT_MOVE_GATES = 0 leaves the gates where the tree put them. Moved
+# gates hurt shift hold only where chains cross gated branches, which
+# the stitch stage now avoids (runs r06 and r08).
 if {$::env(GRT_MOVE_GATES)} {
     estimate_parasitics -global_routing
     set moved [retap_late_gates {}]

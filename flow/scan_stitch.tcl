@@ -77,6 +77,29 @@ proc data_source {iterm} {
     return ""
 }
 
+# The clock gate that a flop's clock passes last, or "" for a free clock
+proc gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 set domains [dict create core_clk {} cfg_clk {}]
 set domain_of [dict create]
 foreach inst [$block getInsts] {
@@ -114,7 +137,10 @@ puts "scan: [llength [dict get $domains core_clk]] core_clk flops,\
 # ======================================================================
 
 # Core flops are cut into 16 columns of equal count, and each column is
-# walked in a serpentine of 10 um bands.
+# walked in a serpentine of 10 um bands. The flops of one clock gate are
+# then kept together, in the order in which the walk first meets the
+# gate, because a shift path between two gated branches sees their whole
+# skew at hold.
 set band 10.0
 
 proc location {inst} {
@@ -132,7 +158,16 @@ proc order_chain {flops} {
         lappend keyed [list $row $along $inst]
     }
     set sorted [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
-    set chain [lmap entry $sorted {lindex $entry 2}]
+    set rank [dict create]
+    set grouped {}
+    foreach entry $sorted {
+        set gate [gate_of [[lindex $entry 2] findITerm CLK]]
+        if {![dict exists $rank $gate]} {
+            dict set rank $gate [dict size $rank]
+        }
+        lappend grouped [list [dict get $rank $gate] [lindex $entry 2]]
+    }
+    set chain [lmap entry [lsort -integer -index 0 $grouped] {lindex $entry 1}]
 
     # The last flop drives scan_out, so it must not be a first stage.
     set last [expr {[llength $chain] - 1}]
@@ -174,7 +209,14 @@ foreach flops $chains {
     }
 
     set previous [$scan_in getNet]
+    set crossings 0
+    set last_gate [gate_of [[lindex $flops 0] findITerm CLK]]
     foreach inst $flops {
+        set gate [gate_of [$inst findITerm CLK]]
+        if {$gate ne $last_gate} {
+            incr crossings
+            set last_gate $gate
+        }
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $previous
@@ -192,7 +234,7 @@ foreach flops $chains {
     if {[llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 0} {
         odb::dbNet_destroy $old_net
     }
-    puts [format "scan: chain %2d, %4d flops" $index [llength $flops]]
+    puts [format "scan: chain %2d, %4d flops, %3d changes of clock gate" $index [llength $flops] $crossings]
     incr index
 }
 

@@ -25,9 +25,9 @@ the order in which the walk first meets each gate. The gate changes along
 the chains fell from 4,898 to 682 (3 to 62 a chain, against 11 to 466).
 The trial ran as the ``groups`` variant from the global placement of r05,
 through ``stitch``, ``place``, ``cts`` and ``grt`` with
-``GRT_MOVE_GATES=1``, at 4 threads. The ordering is not yet in the
-committed stitch stage, since the layout of r07 was made with the old
-one.
+``GRT_MOVE_GATES=1``, at 4 threads. The ordering and the moves became
+the flow's defaults once the layout of r07, made with the old chains, was
+recorded.
 
 3 Results
 =========

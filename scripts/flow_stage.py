@@ -32,7 +32,7 @@ ROUTE_CORES = os.environ.get("ROUTE_CORES", "12")
 # Search-and-repair passes of the detailed router (see detail_route.tcl)
 ROUTE_END_ITER = os.environ.get("ROUTE_END_ITER", "15")
 # Late clock gates moved to earlier tree nets after global routing (1) or not (0)
-GRT_MOVE_GATES = os.environ.get("GRT_MOVE_GATES", "0")
+GRT_MOVE_GATES = os.environ.get("GRT_MOVE_GATES", "1")
 REFINE_LANES = os.environ.get("REFINE_LANES", "")
 
 # The platform list is replaced on make's command line, because the

@@ -103,9 +103,9 @@ forces one. `FLOW_VARIANT=NAME python3 scripts/flow_stage.py STAGE` runs a
 stage in a separate variant folder from a copied database. `build/` is a
 link to a cache folder outside the checkout. Detailed routing of the full
 block takes 3.5 to 4.5 hours at 12 threads and about 39 GB of memory, and
-`make signoff` about 35 minutes after the GDS. `GRT_MOVE_GATES=1` moves
-late clock gates to earlier tree nets after global routing (runs r06 and
-r08).
+`make signoff` about 35 minutes after the GDS. `GRT_MOVE_GATES` (1 by
+default) moves late clock gates to earlier tree nets after global routing
+(runs r06 and r08).
 
 ## Status
 
