@@ -21,5 +21,5 @@ r04    5660f8f         global route     -195.2    -7,821     -97.4       0      
 r05    before d5badf2  global route     -121.1    -1,036     -24.2 FF    0         --         --
 r06    dc822d5         global route     -82.5     -1,169     -65.8 FF    0         --         --
 r07    63b1eb9         sign-off         -130.8    -5,660     -27.3 FF    0         56 + 10    14,253
-r08    working tree    global route     -89.9     -775       +7.7 FF     0         --         --
+r08    0ef548f         global route     -89.9     -775       +7.7 FF     0         --         --
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
