@@ -74,6 +74,16 @@ have one cause in the tree below that gate.
 The data slew misses (340 pins at SS, worst 571 ps) and the 41 ports
 without a buffer have not been read further.
 
+The own checks of ``make signoff`` passed on the routed layout. Scan shift
+flushed all 17 chains (11,060 flops) of the final netlist, and the copies
+with chain 5 cut and chains 3 and 12 swapped failed on those chains. The
+four-state reset simulation left no control output unknown, utilisation
+was 57.6% with an SLVT share of 18.1%, and the skew script read the views'
+SPEF (``r07_clock_skew.txt``). The SRAM clock pins lead the mean register
+by 43.3 ps at SS (31.5 to 56.9) and 52.4 ps at FF, short of the planned
+60 ps. The SPEF leaves 1,048 drivers unannotated, none of them on a clock,
+which has not been read further.
+
 4 Views
 =======
 

@@ -26,7 +26,8 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | core clock, slow corner, after routing | 941.18 ps, WNS >= 0 | -130.8 ps at sign-off (TNS -5.66 ns, 282 endpoints) | r07 |
 | hold at FF, after routing | met | -27.3 ps at sign-off, 10 endpoints | r07 |
 | core clock at global route, next flow | 941.18 ps | -89.9 ps, hold met | r08 |
-| SRAM clock lead over mean register arrival | about 60 ps | 51.8 ps mean at SS (41.8 to 63.4), 57.1 at FF | r05 |
+| SRAM clock lead over mean register arrival | about 60 ps | 43.3 ps mean at SS (31.5 to 56.9), 52.4 at FF, after routing | r07 |
+| SLVT share | at most 32% | 18.1% after routing | r07 |
 | placed timing, `func`, trial target | WNS no worse than -47 ps | -36.0 ps, 1 failing endpoint | r03 |
 | placed timing, `shift`, 100 MHz | met | +4,192 ps | r03 |
 | cycles per block | at most 45 | 45 | bench `workload`, 5660f8f |
@@ -36,7 +37,6 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | starting utilisation | 54% | 53.6% at floorplan, 55.1% placed | r03 |
 | outline aspect | 1.4 | 1.400 (257.04 x 183.60 um) | r03 |
 | signal layers | M1 to M7 | M1 to M7 in the settings | r03 |
-| SLVT share | at most 32% | 19.0% | r03 |
 | static IR drop | at most 3% per rail | VDD 1.93%, VSS 0.53% | r07 |
 | power, workload at TT | -- | 90.5 mW (SRAMs 68.0 mW) | r07 |
 | utilisation after routing | -- | 57.6%, 103,549 placed cells | r07 |
@@ -123,8 +123,11 @@ table.
 The first GDS and the first whole sign-off run are in run r07, with the
 verdict FAIL: 23 checks pass, and routing, lvs, slack, clocks and
 electrical fail. Every miss stands in `signoff/pending` with its figure.
-The own checks of `make signoff` ran on the routed layout too (scan shift
-through all 17 chains of the final netlist passes).
+The own checks of `make signoff` ran on the routed layout too, and pass:
+scan shift through all 17 chains of the final netlist and its self-test,
+the four-state reset simulation, utilisation and SLVT share, and clock
+skew per corner. The SRAM clock lead after routing, 43.3 ps at SS, is
+short of the planned 60 ps.
 
 Open: setup (-130.8 ps) and hold (-27.3 ps) after routing; 56 router
 markers and 10 shorts left by the capped detailed route, in one spot of
