@@ -12,6 +12,15 @@ set block [ord::get_db_block]
 # Clock domain of each scan flop
 # ======================================================================
 
+proc net_driver {net} {
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
 # Walk back from a clock pin through buffers, inverters and clock gates
 # to the clock port.
 proc clock_root {iterm} {
@@ -25,13 +34,7 @@ proc clock_root {iterm} {
                 return [$bterm getName]
             }
         }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-                break
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
@@ -81,13 +84,7 @@ proc data_source {iterm} {
 proc gate_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-                break
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
