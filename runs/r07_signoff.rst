@@ -54,7 +54,9 @@ The router stopped with 129 violations after its fifteenth pass, as in
 r05. Its final report holds 89 markers (39 metal spacing, 19 end-of-line
 keep-out, 13 recheck, 11 shorts and 7 others), all in one spot of the
 search core at about 72 to 79 um by 105 to 120 um, where current-block
-and shadow-row clock nets cross.
+and shadow-row clock nets cross. The global route is that of r05, so its
+congestion map is ``r05_congestion.png``. The layout picture is
+``layout.png``.
 
 3 Diagnosis
 ===========
