@@ -88,7 +88,10 @@ global_route -start_incremental
 # changed are timed on placement estimates until the repair of setup,
 # then on global routes.
 est::set_parasitics_src placement
-repair_design -verbose
+# The margin, as in the placement and global route stages, allows for
+# the route after the repair: in r17, 58 pins were over the 280 ps limit
+# after the eco route, against 111 before the repair.
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -verbose
 
 # scan_en is freed for hold, so that the shift paths get buffers too.

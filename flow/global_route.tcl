@@ -41,6 +41,24 @@ set_global_routing_layer_adjustment M7    0.25
 # estimated (spread of the shift 3.3 ps) and 1.5% less wire (run r16).
 set grt_args {-critical_nets_percentage 10 -resistance_aware}
 
+# The tree builder gives each clock gate's output net the double-spaced
+# rule of a tree root, though that net only joins the gate to the one
+# buffer beside it (229 nets of 0.2 to 9.4 um, median 0.4 um, on r14e's
+# tree). On so short a net the rule buys no coupling but crowds the pin
+# access where gates stand together: the last router markers of r17, its
+# short and its DRC marker sat at the eight u_search.g_shadow row gates,
+# within 4 um of each other (finding F5). The roots of the trees below
+# the gates keep the rule.
+set stub_rules 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    set net [[sta::sta_to_db_pin [lib_pin $gate GCLK]] getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr stub_rules
+    }
+}
+puts "grt: non-default rule taken off $stub_rules clock gate output nets"
+
 pin_access
 global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose {*}$grt_args
 

@@ -43,8 +43,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The SRAM supply rails run east-west on M4 across the whole macro. M5
 # straps cross them and join the core grid's M6.
+#
+# The halo keeps the core grid's vias out of the band beside a macro.
+# The rows stop 2.0 um or a little more from a macro (floorplan.tcl;
+# 2.07 um above the south-west one), so a halo of 2.0 um at the top and
+# bottom took the vias off the first rail beyond it: in run r17 the VDD
+# rail at y 51.03 um, above the south-west macro, had no via to M5 for
+# 38 um, from the west edge to x 40.4 um, and dropped 3.80% (26.6 mV) at
+# its west end, against 0.39 mV on average. With 1.0 um there, 28 VDD
+# and 2 VSS via stacks from M2 to M5 come back on those rails. The east
+# and west sides keep 2.0 um beside the pins.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} \
-    -halo {2.0 2.0 2.0 2.0} -default
+    -halo {2.0 1.0 2.0 1.0} -default
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 

@@ -50,6 +50,32 @@ proc read_constraints {} {
     source $::platform_dir/setRC.tcl
     # M5 carries the clock trunks, at 19 ohm/um against the stock 51
     set_wire_rc -clock -layer M5
+    calibrate_layer_rc
+}
+
+# Layer values for the global route's estimate, fitted by least squares
+# (scripts/fit_layer_rc.py) to the extraction of run r17 against each
+# net's routed length per layer: capacitance in fF/um, and resistance in
+# kohm/um with the detailed route's vias lumped into the layers. With the
+# platform's values the estimate on r16's repaired global route read
+# +1.6 ps, and the extraction after detailed routing -88.1 ps; with these
+# -61.4 ps, 344 failing endpoints against 342 extracted (finding F6).
+# The platform's M5 values stay with the clock wires, set above, and the
+# placement estimate keeps the platform's signal values, so that the tree
+# and the placement stages see what they saw before.
+set calibrated_layer_rc {
+    M2 0.05877 0.1739
+    M3 0.05156 0.1522
+    M4 0.02902 0.2050
+    M5 0.02655 0.1920
+    M6 0.01574 0.2148
+    M7 0.02200 0.2037
+}
+
+proc calibrate_layer_rc {} {
+    foreach {layer resistance capacitance} $::calibrated_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
 }
 
 proc open_stage {odb_name} {
