@@ -202,6 +202,7 @@ Other targets are listed below.
 | `scripts/run_bench_assert.sh` | the twelve bench runs with the RTL's assertions on |
 | `scripts/report_utilisation.sh DB`, `scripts/check_floorplan.sh DB` | utilisation and SLVT share, floorplan and scan targets |
 | `python3 scripts/fit_layer_rc.py --def DEF --spef SPEF --run RUN --out FILE` | capacitance and resistance per um of each routing layer and resistance of each via, fitted to a routed layout's extraction, written as `set_layer_rc` commands |
+| `python3 scripts/report_band.py --def DEF [--sta STA.tsv] [--run RUN] [--out FILE]` | the pass-through band on a routed DEF: routed length per layer of the 528 stage-to-stage paths and its share inside the band, track length and use in the band on M2, M4 and M6 by those nets and by all others, and with a sign-off run's `timing/func/SS/sta.tsv` the setup and hold slack of the stage 2 data pins; fails on a DEF without routed wires |
 | `scripts/check_fences_selftest.sh DB` | the place stage's fence check on a placed database, then on three faults planted in it (a register out of its fence, a fence without its group, a group short of members), each of which it must catch |
 
 A stage is rebuilt when the content of its inputs changes, and `make
