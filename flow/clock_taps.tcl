@@ -107,6 +107,50 @@ proc move_gate {gate_clock target taps window} {
 }
 
 # Register clock pins in the tree below a gate's output
+# Registers that the tree builder hung on a tree net which drives other
+# tree buffers, one level or more above the leaves, each moved to the
+# tree net nearest in place whose buffer arrives within arrival_window of
+# the mean register arrival. Returns the count moved.
+proc move_stray_registers {register_mean} {
+    set moved 0
+    set taps [tree_taps]
+    set seen [dict create]
+    foreach tap $taps {
+        set net [[lindex $tap 1] getNet]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set tree_sinks 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] && ![string match clkload* [$inst getName]]} {
+                incr tree_sinks
+            } elseif {[string match SDF* $master]} {
+                lappend registers $iterm
+            }
+        }
+        if {$tree_sinks == 0} {
+            continue
+        }
+        foreach iterm $registers {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set early [expr {$register_mean - [arrival $pin]}]
+            lassign [move_gate $pin $register_mean $taps $::arrival_window] to distance
+            puts [format "clock taps: %-40s on %s, %.1f ps early, moved to %s, %.0f um away" \
+                [get_full_name $pin] [$net getName] $early $to $distance]
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    return $moved
+}
+
 proc gate_sinks {gate} {
     set sinks {}
     set pending [list [lib_pin $gate GCLK]]

@@ -99,6 +99,19 @@ set register_mean [register_mean]
 move_sram_gates $register_mean
 move_sram_gates $register_mean
 
+# ======================================================================
+# Registers above the leaves
+# ======================================================================
+
+# The tree builder hung the port register u_render.pixel_room on a net
+# that drives five leaf buffers, so it was clocked a leaf stage early:
+# 50.8 ps before the mean register on r14e's tree (placement estimate),
+# and 55.1 ps at sign-off in r17, past the port skew window of 47.1 ps.
+# Any register so hung is moved to a leaf net near it whose buffer arrives
+# within the window above of the mean register arrival. On r14e's tree
+# that moved the one register, 24 um, to 11.3 ps before the mean.
+puts "cts: [move_stray_registers $register_mean] registers moved off upper tree nets"
+
 detailed_placement
 
 # ======================================================================
