@@ -182,6 +182,16 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 8 -verbose
 set_dont_use [get_lib_cells $hold_delay_cells]
 reroute_changed
+
+# The hold buffers and the routes of the changed nets move setup again:
+# in r18 the setup repair ended at -0.3 ps on its own estimate, and the
+# summary after the hold repair read -23.5 ps (8 endpoints). A second
+# setup repair, which keeps the buffers so that the hold cells stay,
+# took 18 s on r18's saved result (-8.9 ps when read again) and reached
+# +5.1 ps with hold unchanged.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+reroute_changed
 set_case_analysis 0 [get_ports {scan_en scan_in*}]
 
 global_connect
