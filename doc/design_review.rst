@@ -172,10 +172,15 @@ covers it. A finding whose covering run has not been made says so.
        padded; the skew script reports every gate group at the tree, at
        global route and on the final layout.
      - r09 (tree: register skew 97 to 64 ps at SS, 60 to 39 ps at FF,
-       insertion 498 to 429 ps). Open: in r11 the register spread was
-       71.1 ps at the tree and 132.7 ps at global route at SS, because
-       the gate groups, cut by bit slice, spread over up to 108 um
-       (r12, r13).
+       insertion 498 to 429 ps). In r11 the register spread was 71.1 ps
+       at the tree and 132.7 ps at global route at SS, because the gate
+       groups, cut by bit slice, spread over up to 108 um (r12, r13).
+       r17 (gate groups placed together, resistance-aware global route,
+       F3): register skew 94.6 ps at SS and 68.1 ps at FF after routing,
+       mean insertion 393.0 and 239.6 ps. The one port register outside
+       its window (``u_render.pixel_room``, 55.1 ps early) hung on an
+       upper tree net; the tree stage moves such registers to a leaf since
+       37215a0 (not yet routed). Open against the aim of about 50 ps.
    * - C2
      - Global-route capacity cut by only 0.20 on M2 and 0.10 above; the
        detailed router's first pass left 44,775 violations and the route
@@ -189,7 +194,10 @@ covers it. A finding whose covering run has not been made says so.
        violations left at the 15-pass cap, all but one at the west
        edge's ``fabric_in`` pins (findings F1, F2). r14c and r14d: global
        route overflow at the west fence, from the hold buffers of the
-       ``fabric_in`` paths. Open.
+       ``fabric_in`` paths. r16: no overflow; r17: 4 violations left at
+       the 15-pass cap (2 h 42 min), all at the gate stubs of finding F5,
+       whose rule is dropped since 8d7b66c (run r18). The cap stays until
+       a route ends within it.
    * - C3
      - A full rebuild takes about 7 h, so make signoff has not been
        shown from a clean checkout.
@@ -197,7 +205,8 @@ covers it. A finding whose covering run has not been made says so.
      - Depends on C2, since the detailed route is most of the time.
      - Open: r11 ran make signoff from an empty build folder. Its
        detailed route ended 3 h 58 min after the start (stage times in
-       its record).
+       its record). r17's stages add up to about 4 h 55 min without the
+       eco stage and 7 h 15 min with it (its record, section 7).
    * - C4
      - The two 256x64 macros stand as islands in the search core; the
        congestion and the router's last violations sit at the block
@@ -213,9 +222,14 @@ covers it. A finding whose covering run has not been made says so.
      - Islands taken out of the band (C4) and M6 kept at a lower
        adjustment for the bus. The band's own track reservation and its
        track-use report are not yet made.
-     - Open. Since r14 the stage registers stand by bit at their pins'
-       heights, so that each stage-to-stage net runs straight across the
-       band; no layout of it has been routed.
+     - Since r14 the stage registers stand by bit at their pins' heights,
+       so that each stage-to-stage net runs straight across the band.
+       r17, read with ``scripts/report_band.py`` (runs/r17_band.txt): the
+       528 paths keep 79% of their M6 and 87% of their M4 length inside
+       the band and use 30.9% of its M6 and 18.7% of its M4 track length
+       (54.9% and 56.5% with all nets); their stage 2 data pins have at
+       least 391.2 ps of setup and 182.9 ps of hold slack at SS. The
+       tracks are not reserved for the bus. Open.
    * - C6
      - 340 data pins over 320 ps at SS, 41 ports without a buffer, no
        fanout limit in Liberty or the SDC.
@@ -227,6 +241,8 @@ covers it. A finding whose covering run has not been made says so.
        is placed at every signal port that meets logic.
      - r10 (960 port buffers at placement); r11: 962 port buffers, 589
        pins over the limit on the routed layout before the eco stage.
+       r17: 111 pins before the eco stage and 58 after it (worst 350 ps);
+       the eco repair has a 10 ps slew margin since 8d7b66c. Open.
    * - C7
      - Hold repair added 5,072 buffers (2,169 with chains by gate) and 10
        FF misses remain.
@@ -234,7 +250,10 @@ covers it. A finding whose covering run has not been made says so.
      - Follows C1.
      - r09 flow tree: 1,065 hold buffers, hold met at the tree. r11:
        2,363 hold buffers at the tree, hold +7.1 ps at global route and
-       +0.7 ps at FF on the routed layout.
+       +0.7 ps at FF on the routed layout. r17: 1,111 hold cells at the
+       tree (kit delay cells), 82 at global route and 146 in the eco
+       stage; hold met at SS, TT and FF in both modes after the eco
+       stage (FF +2.9 ps).
    * - C8
      - No scripted stage works on the routed database.
      - serious
@@ -242,8 +261,9 @@ covers it. A finding whose covering run has not been made says so.
      - r11: the repair on the routed database opened 1,185 nets. Its
        eco route stopped on DRT-1231 and its restart was corrected
        (593a2d8); r15: with kept wires the stops went on, and the stage
-       now routes the whole block again (e19fed3). Open until an eco
-       stage ends.
+       now routes the whole block again (e19fed3). r17: the stage ended
+       at zero router violations (setup -88.1 to -55.9 ps, hold met, 111
+       to 58 slew pins), run by hand; 2 h 20 min, which C3 cannot bear.
    * - C9
      - constraints/func.sdc held the scan inputs only under sign-off, so
        the flow, sign-off and the views timed different paths.
