@@ -220,8 +220,9 @@ covers it. A finding whose covering run has not been made says so.
        take any track across the search core.
      - moderate
      - Islands taken out of the band (C4) and M6 kept at a lower
-       adjustment for the bus. The band's own track reservation and its
-       track-use report are not yet made.
+       adjustment for the bus. The band's track use and stage 2 slack
+       are reported by ``scripts/report_band.py``; its own track
+       reservation is not made.
      - Since r14 the stage registers stand by bit at their pins' heights,
        so that each stage-to-stage net runs straight across the band.
        r17, read with ``scripts/report_band.py`` (runs/r17_band.txt): the
