@@ -179,3 +179,92 @@ skew, FF              core_clk registers: mean 240.2 ps, spread 62.9 ps
 
 At SS the port registers lie from -58.6 to +14.9 ps of the mean, with
 only ``u_render.pixel_room`` outside the 47.1 ps window.
+
+5 Estimate against extraction
+=============================
+
+==============================================  ==========  ==========  =========
+Setup at SS, func, 5% derates                   WNS         TNS         Endpoints
+==============================================  ==========  ==========  =========
+r16 global route, platform values, repaired     +1.6 ps     0           0
+r17 extracted route of it                       -88.1 ps    -6.03 ns    342
+r18 global route, calibrated, stage summary     -23.5 ps    -0.067 ns   8
+r18 same database read again (scratch session)  -8.9 ps     -0.023 ns   4
+r18 extracted route of it (sign-off)            -25.4 ps    -0.481 ns   70
+==============================================  ==========  ==========  =========
+
+With the calibrated values the routed result lands within 2 ps of the
+stage's own summary, and 16.5 ps below the same database read again,
+against 90 ps below for the platform's values in r16 and r17. The
+clock estimate moved the other way: the register spread read 121.2 ps at
+SS on the calibrated global route and 87.0 ps extracted, and the mean
+insertion 450.0 ps against 394.1 ps, because the fitted capacitance,
+taken over all nets, overstates the clock nets' (section 2).
+
+6 Trial r19: the tree and global route stages of 5227cb7
+========================================================
+
+Beside the detailed route, the tree stage of the commit that moves
+registers off upper tree nets (37215a0) and the global route stage with
+the second setup repair (5227cb7) ran on r14e's placement, at 4 and 3
+threads. The tree stage took 810 s; apart from its new line, its
+``cts:`` lines equal r14e's. It moved one register::
+
+    clock taps: u_render.pixel_room$_SDFF_PP0_/CLK on clknet_4_6__leaf_core_clk_regs, 48.5 ps early,
+                moved to clknet_leaf_59_core_clk_regs, 28 um away
+
+The global route stage (4,099 s at 3 threads) read -79.6 ps before
+repair (381 endpoints), repaired slew with 705 buffers, setup with 520
+resized cells, hold with 294 cells, and in its second setup repair
+resized 41 cells and added 9 buffers: +4.1 ps and no failing setup
+endpoint after repair, hold -1.0 ps on one endpoint, 105,685 instances.
+The port registers lie within -27.3 and +29.1 ps of the mean at SS on
+its estimate (r18: -54.2 to +31.0). It was not routed.
+
+7 Reads and attempts not carried on
+===================================
+
+* The detailed route's last passes still sit at the shadow rows (section
+  3). Read on r18's global route database: the box x 149 to 178 um,
+  y 46 to 77 um holds 3,862 cells, 843 of them registers (583 of the
+  shadow rows), at 67% utilisation (71% in its 20 x 15 um centre),
+  against 53% in the box west of it; at placement it was 60%. Padding
+  the 512 shadow registers by four sites a side with
+  ``set_placement_padding -instances`` before global placement (scratch
+  trial, gpl, stitch and place stages) gave a placement whose counts in
+  those boxes equal r14e's to the cell: the global placer does not read
+  that padding. Not carried on.
+* Finding F5's double-spaced gate stubs were one cause of r17's last
+  markers: without them the route ended within the cap (section 3), but
+  passes 5 and 6 still took 11 minutes each around that spot.
+
+8 Stage times
+=============
+
+Times of the flow's stages at their pinned thread counts (4, and 12 for
+the detailed route), from the trials' ``times.txt``; r19's global route
+ran at 3 threads beside the detailed route. Synthesis is r11's, the
+stages from floorplan to scan are those of a CI-recipe run on this
+machine, and global placement to placement the padding trial's
+(section 7), whose placement equals r14e's.
+
+==================  =========  =================================
+Stage               Time       Run
+==================  =========  =================================
+synth, netlist      262 s      r11
+floorplan to scan   16 s       CI recipe on this machine
+gpl                 1,511 s    padding trial (3 threads); 1,487
+                               to 2,103 s at 4 threads before
+stitch, place       325 s      padding trial
+cts                 810 s      r19
+grt                 3,181 s    r18 (r19: 4,099 s at 3 threads)
+route               6,801 s    r18
+finish, gds         43 s       r18
+views               367 s      r18
+sign-off, checks    2,030 s    r18 (00:44 to 01:18, about)
+==================  =========  =================================
+
+Together about 15,350 s, 4 h 16 min, without an eco stage. The eco
+stage's repair adds hold cells wherever hold is within its 8 ps margin
+(97 on r18, section 9), so it always opens nets, and its route is the
+question for the 5-hour target.

@@ -38,7 +38,13 @@ figures are after the stage's repair. Run r17 routed r16's database at
 12 threads and signed off the routed database before the eco stage
 (record ``runs/r17_route.rst``); its DRC count is the router's markers at
 the pass cap and the shorts that LVS saw, and its hold is the worst of
-SS, TT and FF.
+SS, TT and FF. Run r18 ran the grt stage of 8d7b66c (calibrated layer
+values, gate stubs without their rule) on r14e's tree, rebuilt the power
+grid with that commit's SRAM halo on the global route's database, routed
+it and signed off the routed database before any eco stage (record
+``runs/r18_calibrated.rst``). Trial r19 ran the cts stage of 37215a0 and
+the grt stage of 5227cb7 on r14e's placement (same record, section 6);
+its figures are after the stage's repair, on the calibrated estimate.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -64,4 +70,6 @@ r14e   b8af2cf (e)     global route     +5.8 CTS  0 CTS      +5.0 CTS    0      
 r15    e19fed3 (r11)   eco route        --        --         --          --        6,623      --
 r16    1694071 (r14e)  global route     +1.6      0          +8.0        0         --         --
 r17    1694071 (r14e)  sign-off, route  -88.1     -6,033     -1.7 FF     0         4 + 1      13,929
+r18    8d7b66c (r14e)  sign-off, route  -25.4     -481       +2.7 FF     0         0 + 0      14,095
+r19    5227cb7 (r14e)  global route     +4.1      0          -1.0 FF     0         --         --
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========

@@ -7,32 +7,29 @@ again half a frame later for the 120 Hz panel. It is a flat ASAP7 hard
 macro of 257.04 x 183.60 um with nine SRAM macros, clocked at 1.0625 GHz
 at the slow corner.
 
-![routed layout of run r17](runs/r17_layout_small.png)
+![routed layout of run r18](runs/r18_layout_small.png)
 
 ## Release 1.0
 
 Release 1.0 is not yet made, and the design is **not signed off**. No
 `make signoff` has yet run from an empty build folder on the current
-flow. The first eco stage to end did so on r17's routed database (run by
-hand with the flow's scripts): router clean, hold met, setup -55.9 ps at
-SS on its extraction (section 5 of `runs/r17_route.rst`). Its sign-off
-(section 7, without `--record`) leaves open only setup at SS (-55.9 ps,
-166 endpoints), 58 data pins over the slew limit, VDD drop 3.80%, one
-port register 55.1 ps early and 3 clock pins at 68.9 ps; routing, LVS,
-DRC and hold pass.
+flow.
 
-The latest routed layout is run r17 (`runs/r17_route.rst`): the flow of
-commit 1694071, with the pass-through fences kept and its pins spread
-(findings F1 and F2 of the design review) and every global route
-resistance-aware for the worst 10% of nets (finding F3, run r16). Its
-routed database, before the eco stage, was signed off without
-`--record`: `SIGNOFF FAIL`, with setup at SS missing by 88.1 ps, hold at
-FF by 1.65 ps on two endpoints, static VDD drop at 3.74% against 3%, and
-one router short and one cut-spacing marker left; 21 checks pass,
-among them structure, equivalence, gate-level simulation, bench,
-coverage, mutants, power and the goals. At its global route, after
-repair, timing met at SS and FF (+1.6 ps setup, +8.0 ps hold); the
-route lost 90 ps of it, for reasons not yet fully read (finding F6).
+The latest routed layout is run r18 (`runs/r18_calibrated.rst`): r14e's
+placement and tree, the global route stage of commit 8d7b66c, which
+estimates with layer values fitted to r17's extraction (finding F6) and
+takes the double-spaced rule off the clock gates' output stubs (finding
+F5), and the power grid rebuilt with the SRAM halo of that commit. Its
+detailed route ended at zero violations after 10 passes in 1 h 53 min.
+Its routed database, before any eco stage, was signed off without
+`--record`: `SIGNOFF FAIL`, with routing, LVS, DRC, hold at every corner
+and mode, and IR drop (VDD 0.49%, VSS 0.47%) clean. Open: setup at SS
+-25.4 ps on 70 endpoints, 20 data pins over the slew limit at SS, one
+port register 58.6 ps early, and 3 clock pins at 67.4 ps at TT; "ir"
+fails only because its pending row of r17 is still there, and "record"
+because `runs/signoff.csv` holds r07's figures. The tree and global
+route stages of the commits since (trial r19, not routed) move that
+port register into its window and end the global route at +4.1 ps.
 
 ## Targets and results
 
@@ -40,26 +37,26 @@ Each figure names its run (`runs/runs.rst`) and the commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock at SS, after routing | 941.18 ps, WNS >= 0 | -55.9 ps, 166 endpoints, TNS -1.99 ns after the eco stage (-88.1 ps before it; lane 2's pass register to stage 1); output ports met | r17 after eco, 1694071 |
-| hold at TT and FF, both modes | met | met (+2.9 ps at FF after the eco stage; -1.65 ps before it) | r17 after eco, 1694071 |
-| setup at global route before detailed routing | within about 20 ps | +1.6 ps after repair (-25.2 ps before it); hold +8.0 ps | r16, 1694071 |
-| register skew at SS after routing | about 50 ps | 94.6 ps spread at SS, 68.1 ps at FF (86.8 ps at SS at global route) | r17 before eco, 1694071 |
-| mean insertion delay at SS | well below 480 ps | 393.0 ps at SS, 239.6 ps at FF | r17 before eco, 1694071 |
-| SRAM clock lead over the mean register | about 60 ps | 49.0 ps at SS, 32.0 ps at FF | r17 before eco, 1694071 |
-| port register skew | within 47.1 ps | 55.1 ps at SS (one register over); TT and FF within | r17 after eco, 1694071 |
-| clock pin slew | 60 ps | 68.9 ps at TT on 3 of 11,060 pins | r17 after eco, 1694071 |
-| router markers and shorts | none | none after the eco stage's route (4 markers and 1 short before it) | r17 after eco, 1694071 |
-| data slew at SS | 280 ps | 58 pins over, worst 350 ps (111 before the eco stage) | r17 after eco, 1694071 |
-| port buffers | every signal port | sign-off check passes | r17, 1694071 |
-| die area | at most 47,200 um2 | 47,193 um2 (257.04 x 183.60 um) | r17, 1694071 |
+| core clock at SS, after routing | 941.18 ps, WNS >= 0 | -25.4 ps, 70 endpoints, TNS -0.481 ns before any eco stage (r17: -88.1 ps before and -55.9 ps after its eco stage); output ports met | r18, 8d7b66c (r14e) |
+| hold at TT and FF, both modes | met | met, +2.7 ps at FF, +8.9 ps at TT, +15.4 ps at SS, before any eco stage | r18, 8d7b66c (r14e) |
+| setup at global route before detailed routing | within about 20 ps | -23.5 ps after repair on the calibrated estimate; +4.1 ps with the second setup repair | r18, 8d7b66c (r14e); r19, 5227cb7 (r14e) |
+| register skew at SS after routing | about 50 ps | 87.0 ps spread at SS, 62.9 ps at FF | r18, 8d7b66c (r14e) |
+| mean insertion delay at SS | well below 480 ps | 394.1 ps at SS, 240.2 ps at FF | r18, 8d7b66c (r14e) |
+| SRAM clock lead over the mean register | about 60 ps | 49.0 ps at SS, 32.0 ps at FF | r18, 8d7b66c (r14e) |
+| port register skew | within 47.1 ps | 58.6 ps at SS (one register over; TT and FF within); -27.3 to +29.1 ps at global route with the register moved by the tree stage | r18, 8d7b66c (r14e); r19, 37215a0 (r14e) |
+| clock pin slew | 60 ps | 67.4 ps at TT on 3 of 11,060 pins | r18, 8d7b66c (r14e) |
+| router markers and shorts | none | none, route ended after 10 passes | r18, 8d7b66c (r14e) |
+| data slew at SS | 280 ps | 20 pins over, worst 333 ps (3 at TT and FF) | r18, 8d7b66c (r14e) |
+| port buffers | every signal port | sign-off check passes | r18, 8d7b66c (r14e) |
+| die area | at most 47,200 um2 | 47,193 um2 (257.04 x 183.60 um) | r18, 8d7b66c (r14e) |
 | outline aspect | 1.4 | 1.400 | r11, e76586a |
-| starting utilisation | 54% | 53.6% at floorplan; 56.9% in the final layout | r11, e76586a; r17, 1694071 |
-| signal layers | M1 to M7 | M2 to M7 routed, M1 pins | r17, 1694071 |
-| SLVT share | at most 32% | 18.3% in the final layout (24.5% at synthesis) | r17, 1694071; r11, e76586a |
-| static IR drop per rail | at most 3% | VDD 3.80% (at the west pass-through fence); VSS 0.50% before the eco stage | r17 after eco, 1694071 |
-| power, workload at TT | -- | 90.03 mW, SRAMs 68.25 mW | r17 before eco, 1694071 |
-| placed cells | about 50,000 (estimate) | 104,897 instances after global route, 88,545 synthesised | r16, 1694071; r11, e76586a |
-| `make signoff` from an empty build | at most 5 h | not shown; the stages up to sign-off took 4 h 55 min in trials r14d, r14e, r16 and r17 without an eco stage (section 6 of `runs/r17_route.rst`) | r14 to r17 |
+| starting utilisation | 54% | 53.6% at floorplan; 57.3% in the final layout | r11, e76586a; r18, 8d7b66c (r14e) |
+| signal layers | M1 to M7 | M2 to M7 routed, M1 pins | r18, 8d7b66c (r14e) |
+| SLVT share | at most 32% | 18.4% in the final layout (24.5% at synthesis) | r18, 8d7b66c (r14e); r11, e76586a |
+| static IR drop per rail | at most 3% | VDD 0.49%, VSS 0.47% (r17: VDD 3.80%, the first rail above the south-west SRAM without vias for 38 um) | r18, 8d7b66c (r14e) |
+| power, workload at TT | -- | 90.15 mW, SRAMs 68.25 mW | r18, 8d7b66c (r14e) |
+| placed cells | about 50,000 (estimate) | 100,148 placed cells in the final layout, 105,712 instances after global route, 88,545 synthesised | r18, 8d7b66c (r14e); r11, e76586a |
+| `make signoff` from an empty build | at most 5 h | not shown; r18's and r19's stage times with r11's synthesis add up to 4 h 16 min without an eco stage (section 8 of `runs/r18_calibrated.rst`) | r11, r18, r19 |
 | CI | about 20 minutes | 26.3 minutes with synthesis cached (5 minutes at 4979a9f with the flow cached as well) | CI, 6d9b377 and 4979a9f |
 
 ## Throughput
@@ -80,52 +77,48 @@ that of 5660f8f, and the frame-pair figures are derived from them at
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
-* Setup at SS after routing misses by 88.1 ps (run r17), though the
-  global route met timing after its repair (run r16). The worst path is a
-  broadcast buffer tree from lane 2's pass register to stage 1, whose
-  buffers drive 20 to 36% more load extracted than estimated; over all
-  nets the extracted wire capacitance is only 3.4% above the estimate.
-  Fitted against r17's extraction (`scripts/fit_layer_rc.py`),
-  capacitance per um is 8 to 39% above the platform's layer values on M4
-  to M7, which is where resistance-aware global routing puts critical
-  nets, while layer and via resistances match (finding F6). With the
-  fitted capacitance and a resistance that lumps in the detailed route's
-  vias, r16's global route reads -61.4 ps and 344 failing endpoints
-  instead of +1.6 ps and none, close to the 342 endpoints extracted.
-  Calibrated estimates are the next candidate, not yet run in the flow. The eco stage's repair met setup again on its
-  own estimates, but its route has not run.
-* The eco stage ended once, on r17, run by hand: its whole-block route
-  reached zero violations after 10 passes in 2 h 5 min, hold met (+2.9
-  ps at FF), and setup at SS improved from -88.1 to -55.9 ps (156
-  endpoints), 58 slew pins left. With kept wires its route stops on
-  DRT-1231 on pins of untouched registers (runs r15 and r17, finding F4),
-  so the whole-block reroute stays, at the cost of a second detailed
-  route.
-* `make signoff` has not been shown within 5 hours: without an eco stage
-  the stages took 4 h 55 min in trials r14 to r17, and the eco stage
-  about 2 h 20 min more. The detailed route's tail (passes 4 to 15,
-  75 minutes for 101 violations) is spent around one spot.
-* The router's last markers, its one short and the one DRC marker sit
-  where the eight `u_search.g_shadow[*]` row clock gates stand within
-  4 um, each with a double-spaced root net (finding F5).
-* Static VDD drop is 3.74% against 3%, at the west fence, where the 528
-  stage 1 registers now stand together with their input buffers and hold
-  cells (r11, with the registers spread, dropped 1.62%). Not yet read.
-* Hold at FF misses by 1.65 ps on two scan paths, and 111 data pins and 3
-  clock pins exceed their slew limits; the eco repair mends them on its
-  own estimates, unrouted. One port register, `u_render.pixel_room`,
-  is clocked 56.2 ps before the mean at SS against a window of 47.1 ps.
-* Register skew after routing is 94.6 ps at SS (aim about 50 ps), set by
-  a few early and late registers; insertion delay is 393.0 ps.
+* Setup at SS misses by 25.4 ps on 70 endpoints on r18's extracted
+  route, before any eco stage. With layer values fitted to r17's
+  extraction (`scripts/fit_layer_rc.py`, finding F6) the global route's
+  estimate now lands within 2 ps of the extraction (r17: 90 ps off).
+  The global route stage's second setup repair (5227cb7), which follows
+  the hold repair, ended trial r19 at +4.1 ps on that estimate; it has
+  not been routed.
+* 20 data pins exceed 280 ps at SS (3 at TT and FF), worst 333 ps at the
+  scan enable pins of two shadow-row clock gates; their net has not been
+  read. One port register, `u_render.pixel_room`, is 58.6 ps early at SS
+  against 47.1 ps, because the tree builder hung it on an upper tree
+  net; the tree stage moves it since 37215a0 (r19: within the window at
+  global route, not routed). Three clock pins of
+  `u_vector_store.u_column_slot` reach 67.4 ps at TT against 60 ps: that
+  gate's leaf net spans 101 x 52 um on one buffer. No fix yet.
+* The eco stage: on r17 its whole-block route ended clean in 2 h 5 min.
+  Its repair adds hold cells wherever hold is within 8 ps, so it always
+  opens nets (97 hold cells on r18). A route that keeps the routed wires
+  is being tried on r18 (section 9 of its record).
+* `make signoff` has not been shown within 5 hours: r18's and r19's
+  stage times add up to 4 h 16 min without an eco stage, so the eco
+  route must stay under about 40 minutes.
+* The detailed route still spends its last passes at the shadow rows,
+  whose 843 registers stand at 67% utilisation in 29 x 31 um (finding
+  F5); padding them by `set_placement_padding` did not move the global
+  placer.
+* Register skew after routing is 87.0 ps at SS (aim about 50 ps);
+  insertion delay is 394.1 ps.
 * The integration datasheet's pin, supply, power and IR figures come
   from r17; its clock, interface budget and view timing figures still
-  come from r07. `scripts/check_view_timing.py` fails on r17's sign-off
-  run ("no setup slack from fill_tuser"): it reads an input's setup from
-  the endpoints whose worst path starts at that input, and on r17 no
+  come from r07. `scripts/check_view_timing.py` fails on r17's and r18's
+  sign-off runs ("no setup slack from fill_tuser"): it reads an input's
+  setup from the endpoints whose worst path starts at that input, and no
   endpoint's worst path starts at `fill_tuser`. The script needs another
   way to time each port.
-* The pass-through band's tracks are not reserved, and its track use is
-  not reported.
+* The pass-through band's tracks are not reserved;
+  `scripts/report_band.py` reports their use (r17: 30.9% of the band's
+  M6 and 18.7% of its M4 track length for the 528 stage-to-stage paths,
+  391 ps of setup slack at their stage 2 registers).
+* Runs r18 and r19 started from r14e's placement and tree; no run has
+  yet gone through every stage of the current flow, and the power grid
+  fix was applied to r18 by hand after its global route.
 
 ## Repository
 
