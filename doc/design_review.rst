@@ -475,12 +475,21 @@ findings below came from those reads, not from a reviewer.
        own double-spacing rule from the tree builder, so eight wide nets
        leave one spot for the same rows.
      - moderate
-     - Not yet changed. The eight rows' 512 registers interleave over the
-       same 27 x 28 um (x 149 to 178 um, y 46 to 77 um, read from r16's
-       ``5_grt.odb``), so their gates share one centroid; spreading the
-       gates does not separate the rows. Dropping the non-default rule on
-       the gated root nets, which have two sinks each, is the candidate.
-     - Open (r17).
+     - The eight rows' 512 registers interleave over the same 27 x 28 um
+       (x 149 to 178 um, y 46 to 77 um, read from r16's ``5_grt.odb``),
+       so their gates share one centroid; spreading the gates does not
+       separate the rows. Each gate's output net joins it to the one root
+       buffer beside it (229 such nets of 0.2 to 9.4 um); the global route
+       stage takes the double-spaced rule off those nets (8d7b66c). The
+       roots below the gates keep it.
+     - r18: the route ended at zero violations after 10 passes (1 h
+       53 min), within the cap; passes 5 and 6 still took 11 minutes
+       each at that spot, on leaf clock nets of the shadow rows, signal
+       nets and the M3 rails, where 843 registers stand at 67%
+       utilisation (53% beside it). r18 also differs from r17 in its
+       global route (calibrated estimates, other repairs) and grid, so
+       the share of the stubs' rule in the result is not known. The
+       markers are gone; the spot's density stays open under C2 and C3.
    * - F6
      - Setup on the extracted route of r17 is -88.1 ps at SS (329
        endpoints), against +1.6 ps on the global route's parasitics after
@@ -498,9 +507,35 @@ findings below came from those reads, not from a reviewer.
        capacitance, r16's global route reads -27.9 ps; with a resistance
        that lumps in the detailed route's vias as well, -61.4 ps and 344
        failing endpoints, against -88.1 ps and 342 extracted (platform
-       values: +1.6 ps, none). Calibrated estimates are the candidate
-       fix, not yet run in the flow. The eco stage's
-       repair met setup on its own estimates (937 nets changed, 146 hold
-       cells), which needs another route.
-     - Open (r17).
+       values: +1.6 ps, none). The global route stage estimates with
+       the fitted capacitance and the lumped resistance (8d7b66c), and
+       repairs setup a second time after its hold repair (5227cb7).
+     - r18: the extracted route read -25.4 ps on 70 endpoints against
+       -23.5 ps in the stage's own summary (r17: -88.1 against +1.6).
+       r19 (second repair, not routed): +4.1 ps on the estimate. Open
+       until a routed run meets setup.
+   * - F7
+     - Static VDD drop of r17 was 3.80% (26.6 mV) at the west end of the
+       first row above the south-west SRAM, against 0.39 mV on average.
+     - serious
+     - Read on r17's grid: that row's VDD rail at y 51.03 um had no via to
+       the M5 straps from the west edge to x 40.4 um, because the SRAM
+       grid's 2.0 um halo, equal to the rows' distance from the macro,
+       kept the vias off the first rail. The halo is 1.0 um at the top and
+       bottom (``flow/pdn.tcl``, 8d7b66c): 28 VDD and 2 VSS via stacks
+       come back.
+     - r18 (grid rebuilt with the new halo on the global route's
+       database): VDD 0.49%, VSS 0.47%. Closed; a run from the pdn stage
+       on has not been made.
+   * - F8
+     - The port register ``u_render.pixel_room`` arrived 55 to 59 ps
+       before the mean register at SS after routing (r17, r18), against
+       the 47.1 ps window.
+     - moderate
+     - The tree builder hung it on a level-4 net of the register tree,
+       above five leaf buffers. The tree stage moves any register so
+       hung to a nearby leaf within 10 ps of the mean (37215a0); it was
+       the only one on r14e's tree.
+     - r19 at global route: port registers within -27.3 and +29.1 ps.
+       Not yet routed.
 

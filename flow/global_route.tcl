@@ -44,11 +44,13 @@ set grt_args {-critical_nets_percentage 10 -resistance_aware}
 # The tree builder gives each clock gate's output net the double-spaced
 # rule of a tree root, though that net only joins the gate to the one
 # buffer beside it (229 nets of 0.2 to 9.4 um, median 0.4 um, on r14e's
-# tree). On so short a net the rule buys no coupling but crowds the pin
-# access where gates stand together: the last router markers of r17, its
-# short and its DRC marker sat at the eight u_search.g_shadow row gates,
-# within 4 um of each other (finding F5). The roots of the trees below
-# the gates keep the rule.
+# tree). On so short a net the rule buys no coupling but takes room at
+# the pins where gates stand together, as the eight u_search.g_shadow row
+# gates do within 4 um, where r17's last router markers, its short and
+# its DRC marker sat, on the root nets below those gates (finding F5).
+# The root nets below the gates keep the rule. With this and the other
+# changes of run r18 the route ended within its cap; how much of that is
+# this change's was not measured.
 set stub_rules 0
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     set net [[sta::sta_to_db_pin [lib_pin $gate GCLK]] getNet]

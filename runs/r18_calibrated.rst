@@ -94,9 +94,12 @@ router reported 1 h 50 min elapsed and 15 h 10 min of CPU, with a peak of
 38.9 GB. The tail from pass 4 took 41 minutes for 97 violations (r17:
 75 minutes for 101). After pass 5, 36 of the 51 violations still lay at
 x 160 to 170 um, y 60 to 70 um, among the shadow rows' leaf clock nets,
-signal nets and the supply rails on M3 (``5_route_drc.rpt-5.rpt``): with
-the stubs' rule gone the spot cleared within the cap, but it is still
-where the route spends its last passes (section 7).
+signal nets and the supply rails on M3 (``5_route_drc.rpt-5.rpt``). The
+spot cleared within the cap, but it is still where the route spends its
+last passes (section 7). r17's last markers lay on the root nets below
+the shadow rows' gates, which keep their rule; the stubs above them lost
+theirs here, and the global route and the grid differ from r17's too,
+so which change cleared the spot was not measured.
 
 4 Sign-off of the routed database
 =================================
@@ -234,9 +237,9 @@ its estimate (r18: -54.2 to +31.0). It was not routed.
   trial, gpl, stitch and place stages) gave a placement whose counts in
   those boxes equal r14e's to the cell: the global placer does not read
   that padding. Not carried on.
-* Finding F5's double-spaced gate stubs were one cause of r17's last
-  markers: without them the route ended within the cap (section 3), but
-  passes 5 and 6 still took 11 minutes each around that spot.
+* Without the gate stubs' rule (and with the other changes of this run)
+  the route ended within the cap (section 3), but passes 5 and 6 still
+  took 11 minutes each around the shadow rows' spot.
 
 8 Stage times
 =============
