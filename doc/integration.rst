@@ -18,10 +18,12 @@ specification and the Poteau-MEMC interface specification. This datasheet
 gives what the engineer who places the block in a chip needs.
 
 Every measured figure names the run that made it. No layout of the block
-is signed off yet. The pin and supply tables, the cell count and the
-power come from run r17, the latest routed layout (commit 1694071,
-signed off before its eco stage with the verdict FAIL: setup at SS, hold
-at FF by 1.65 ps, IR drop and one router short; see the README). The
+is signed off yet. The pin and supply tables, the cell count, the power
+and the IR drop come from run r18, the latest routed layout (r14e's
+placement, the global route stage of commit 8d7b66c, signed off without
+an eco stage with the verdict FAIL: setup at SS by 25.4 ps, 20 data pins
+and 3 clock pins over their slew limits, one port register outside its
+window; see the README). The
 clock, interface budget and view timing figures of sections 4 to 6 still
 come from run r07, the first routed layout (commit 63b1eb9, verdict FAIL,
 section 12), on the earlier floorplan, and stand until a later layout is
@@ -30,16 +32,16 @@ signed off. The main figures of the block are listed below.
 =================================  =============================================  ======
 Item                               Value                                          Run
 =================================  =============================================  ======
-outline                            257.04 x 183.60 um, origin at the lower left   r17
+outline                            257.04 x 183.60 um, origin at the lower left   r18
 core                               252.72 x 179.28 um, 2.16 um in from the edge   r07
 core clock                         ``core_clk``, 941.18 ps (1.0625 GHz)           --
 register-port clock                ``cfg_clk``, 5 ns, asynchronous to core_clk    --
-standard cells (final layout)      99,333 and 5,555 taps, utilisation 56.9%       r17
+standard cells (final layout)      100,148 and 5,555 taps, utilisation 57.3%      r18
 SRAM macros                        9 (section 10)                                 --
-signal pins                        1,516 on M4, M5 and M6                         r17
-supply pins                        VDD and VSS, 24 M7 straps each                 r17
+signal pins                        1,516 on M4, M5 and M6                         r18
+supply pins                        VDD and VSS, 24 M7 straps each                 r18
 supply                             0.63 V at SS, 0.70 V at TT, 0.77 V at FF       --
-power, workload at TT              90.03 mW (estimate, section 8)                 r17
+power, workload at TT              90.15 mW (estimate, section 8)                 r18
 =================================  =============================================  ======
 
 2 Pins
@@ -352,14 +354,14 @@ left out.
 ==============================  ============  ======
 Group                           Power         Run
 ==============================  ============  ======
-clock network                   6.5 mW        r17
-sequential cells                5.5 mW        r17
-combinational cells             9.8 mW        r17
-SRAM macros (estimate)          68.2 mW       r17
-total (estimate)                90.0 mW       r17
-of which leakage                1.4 mW        r17
-workload energy (estimate)      6,771.5 nJ    r17
-workload length                 75.2 us       r17
+clock network                   6.5 mW        r18
+sequential cells                5.5 mW        r18
+combinational cells             9.9 mW        r18
+SRAM macros (estimate)          68.3 mW       r18
+total (estimate)                90.1 mW       r18
+of which leakage                1.4 mW        r18
+workload energy (estimate)      6,780.2 nJ    r18
+workload length                 75.2 us       r18
 ==============================  ============  ======
 
 The static IR drop of each rail is given below, with ideal supplies at the
@@ -370,14 +372,14 @@ The limit is 3% of the supply on each rail.
 =====  ===============  ========================  ======
 Rail   Worst drop       Where (um)                Run
 =====  ===============  ========================  ======
-VDD    3.74%, 26.1 mV   4.023, 51.03              r17
-VSS    0.50%, 3.5 mV    206.982, 117.72           r17
+VDD    0.49%, 3.5 mV    253.368, 50.49            r18
+VSS    0.47%, 3.3 mV    206.982, 117.72           r18
 =====  ===============  ========================  ======
 
-The VDD drop of r17 breaks the 3% limit at the pass-through's first stage
-by the west edge, where its 528 registers stand together with their input
-buffers and hold cells; this is an open item of the block, not a budget
-for the parent.
+In r17 the VDD drop was 3.80%, on the first row above the south-west
+SRAM, whose rail had no via to the grid for 38 um; the grid's SRAM halo
+now leaves those vias in place (design review, finding F7). The parent
+should add its own grid's drop to these figures.
 
 9 Routing keep-out
 ==================
@@ -444,21 +446,18 @@ layout-versus-netlist check) must take them from the DEF or the GDS.
 12 Sign-off status and limits
 =============================
 
-The latest sign-off run, of r17's routed layout before its eco stage,
-ended with the verdict FAIL. Its misses, all listed in ``signoff/pending``,
-are given below.
+The latest sign-off run, of r18's routed layout with no eco stage,
+ended with the verdict FAIL. Its misses, all listed in
+``signoff/pending``, are given below; routing, LVS, DRC, hold at every
+corner and mode, and IR drop passed.
 
 ===========================  ===============================================================
-Check                        Miss (run r17)
+Check                        Miss (run r18)
 ===========================  ===============================================================
-routing, lvs, drc            4 router markers after 15 passes, 1 short and 1 cut spacing,
-                             all where eight clock gates of the search core meet
-setup, func, SS              -88.1 ps, 342 of 23,839 endpoints, TNS -6.03 ns
-hold, func and shift         -1.65 ps at FF on 2 scan paths
-IR drop                      VDD 3.74% against 3% at the west pass-through stage
-port register skew           one port register 56.2 ps before the mean, against 47.1 ps
-clock slew                   72.4 ps at TT against 60 ps on 3 clock pins
-data slew                    111 pins over 280 ps at SS, worst 360 ps
+setup, func, SS              -25.4 ps, 70 of 23,839 endpoints, TNS -0.481 ns
+port register skew           one port register 58.6 ps before the mean, against 47.1 ps
+clock slew                   67.4 ps at TT against 60 ps on 3 clock pins
+data slew                    20 pins over 280 ps at SS (3 at TT and FF), worst 333 ps
 ===========================  ===============================================================
 
 Some things could not be checked on this kit, and the parent should not
@@ -467,7 +466,7 @@ take them as covered.
 * No device-level LVS. The kit has no LVS deck, so sign-off traced the
   GDS's metal and vias to the cells' pins and extracted no device.
 * No antenna check. The kit has no antenna rules.
-* DRC ran on 99 of the die's 494 windows, and in r17 73,568 markers in 15 rules
+* DRC ran on 99 of the die's 494 windows, and in r18 74,744 markers in 16 rules
   that stock blocks also break were not judged.
 * The SRAM macros are black boxes in DRC, LVS, timing and power
   (section 10).

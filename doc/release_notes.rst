@@ -12,13 +12,14 @@ Poteau-MEMC release 1.0 notes
 Release 1.0 hands off ``poteau_memc``, the motion-extrapolation engine of
 the display controller, as a flat ASAP7 hard macro of 257.04 x 183.60 um
 with nine SRAM macros. It is not yet released, because no sign-off of a
-final layout exists. The last routed layout is run r17, made with the
-flow of commit ``1694071`` in trials that started from r11's synthesis
-(records r14, r16 and r17). No eco stage has ended on any layout, so the
-figures below come from r17's routed database before the eco stage, and
-no candidate commit is named.
-The integration datasheet's figures still come from run r07 (commit
-63b1eb9) on the earlier floorplan.
+final layout exists, and no candidate commit is named. The last routed
+layout is run r18: r14e's placement and tree, the global route stage of
+commit ``8d7b66c`` and its power grid, routed without an eco stage
+(record ``runs/r18_calibrated.rst``). The figures below come from its
+routed database. The integration datasheet's pin, supply, power and IR
+tables come from run r17; its clock, interface-budget and view timing
+sections still come from run r07 (commit 63b1eb9) on the earlier
+floorplan.
 
 2 Hand-off files
 ================
@@ -55,17 +56,17 @@ after ``make signoff``.
 3 Sign-off verdict
 ==================
 
-The routed database of r17 before the eco stage, taken through the
-finish, GDS and views stages, was signed off by ``signoff run
-signoff/poteau_memc.toml`` without ``--record``: ``SIGNOFF FAIL``. Slack
-(setup at SS, hold at FF), IR (VDD drop), DRC (one cut-spacing marker)
-and record (figures differ from the recorded r07 run) failed; routing,
-LVS, clocks and electrical were open under their pending rows as they
-then stood; the other 21 checks passed, among them structure,
-equivalence, gate-level simulation, power, rtl, bench, coverage, mutants
-and the goals. Run r17's record lists every check. No run of ``signoff
-run signoff/poteau_memc.toml --release`` was made, since the layout is
-not signed off.
+The routed database of r18, taken through the finish, GDS and views
+stages, was signed off by ``signoff run signoff/poteau_memc.toml``
+without ``--record``: ``SIGNOFF FAIL``. Routing, LVS, DRC and power
+passed; slack (setup at SS), clocks and electrical were open under their
+pending rows; IR failed only because the pending row of r17's VDD drop
+had nothing left under it (VDD 0.49%, VSS 0.47%), and record because
+the recorded figures are r07's; the other checks passed, among them
+structure, equivalence, gate-level simulation, rtl, bench, coverage,
+mutants and the goals. Run r18's record lists every check. No run of
+``signoff run signoff/poteau_memc.toml --release`` was made, since the
+layout is not signed off.
 
 4 Open items
 ============
@@ -73,21 +74,18 @@ not signed off.
 The open items are listed below, as recorded in ``signoff/pending``.
 
 ================================  ============================================================
-Item                              State in r17, before the eco stage
+Item                              State in r18, routed, before any eco stage
 ================================  ============================================================
-setup, functional, SS             -88.1 ps, 342 endpoints, -6.03 ns in all, worst from lane
-                                  2's pass register through its broadcast buffer tree
-hold, FF                          -1.65 ps on 2 scan paths, both modes
-router markers and shorts         4 markers after the 15-pass cap, at the clustered
-                                  ``g_shadow`` row clock gates; 1 short seen by LVS, 1 cut
-                                  spacing seen by DRC
-IR drop                           VDD 3.74% against 3%, at the west pass-through fence
-data slew                         111 pins over 280 ps at SS, worst 360 ps
-clocks                            port register skew 56.2 ps at SS (one register); clock slew
-                                  72.4 ps at TT on 3 pins
-run time                          about 4 h 55 min without an eco stage, whose whole-block
-                                  reroute would add about 2.5 h; ``make signoff`` within 5 h
-                                  has not been shown
+setup, functional, SS             -25.4 ps, 70 endpoints, -0.481 ns in all
+data slew                         20 pins over 280 ps at SS (3 at TT and FF), worst 333 ps
+clocks                            port register skew 58.6 ps at SS (one register, moved by
+                                  the tree stage since 37215a0, not yet routed); clock slew
+                                  67.4 ps at TT on 3 pins
+eco stage                         the whole-block reroute ended on r17 in 2 h 5 min; with the
+                                  routed wires kept it stops on DRT-1231 (r18, section 9 of
+                                  its record)
+run time                          about 4 h 16 min without an eco stage; ``make signoff``
+                                  within 5 h has not been shown
 ================================  ============================================================
 
 5 What was run
@@ -100,14 +98,16 @@ Command                            Result                                       
 =================================  ======================================================  ======
 ``make ci`` at 6d9b377             passed in 26.3 minutes (synthesis cached);              CI
                                    ``block_cycles`` 45
-grt stage of 1694071 on r14e's     +1.6 ps setup and +8.0 ps hold after repair, no         r16
-tree                               overflow
-detailed route of that database    4 violations left after 15 passes, 2 h 42 min at 12     r17
+grt stage of 8d7b66c on r14e's     -23.5 ps setup and +2.8 ps hold after repair, on the    r18
+tree                               calibrated estimate; no overflow
+detailed route of that database    0 violations after 10 passes, 1 h 53 min at 12          r18
                                    threads
-sign-off of the routed database    SIGNOFF FAIL; slack, IR, DRC fail; routing, LVS,        r17
-before the eco stage               clocks, electrical open
-``make views`` on that database    ``check_views.py``: 28 ports (1,516 bits) agree in      r17
-                                   LEF, both Liberty files and the netlist
+sign-off of the routed database    SIGNOFF FAIL; ir and record fail; slack, clocks and     r18
+                                   electrical open; routing, LVS and DRC pass
+``make views`` on that database    ``check_views.py`` passed                               r18
+cts stage of 37215a0 and grt       +4.1 ps setup, -1.0 ps hold at FF after repair; port    r19
+stage of 5227cb7 on r14e's         registers within their window
+placement
 =================================  ======================================================  ======
 
 The following were not run or cannot be run on this kit.
@@ -116,12 +116,15 @@ The following were not run or cannot be run on this kit.
   GDS's metal and vias to the cells' pins only.
 * Antenna checks, because the kit has no antenna rules.
 * ``make signoff`` from an empty build folder on the current flow, and
-  any eco stage to its end.
+  any eco stage to its end on the current flow (r17's ended, run by
+  hand).
 * DRC on the whole die in any run (the deck runs on a sample of windows).
 * Timing, power and layout checks with real memories. The fakeram views
   are abstract and typical-only, so every figure that rests on them is an
   estimate.
 * A simulation of the netlist in scan capture mode, and a timing model of
   scan shift.
-* ``check_view_timing.py`` and ``pin_table.py`` on r17's views, so the
-  datasheet keeps r07's pin table and view timing.
+* ``check_view_timing.py`` to a result: it fails on r17's and r18's
+  sign-off runs, since no endpoint's worst path starts at ``fill_tuser``,
+  so the datasheet keeps r07's view timing. ``pin_table.py`` ran on
+  r17's views.

@@ -271,3 +271,31 @@ Together about 15,350 s, 4 h 16 min, without an eco stage. The eco
 stage's repair adds hold cells wherever hold is within its 8 ps margin
 (97 on r18, section 9), so it always opens nets, and its route is the
 question for the 5-hour target.
+
+9 Eco stage with the routed wires kept
+======================================
+
+The flow's eco stage removes every signal wire and routes the whole
+block again (r17: 2 h 5 min), because with the routed wires kept the
+router stopped on DRT-1231 (finding F4). A scratch variant of
+``flow/eco_route.tcl`` was tried on r18: each attempt reads the repaired
+database in a fresh session, removes the wires of the nets that earlier
+stops named, and routes with the other wires kept; a DRT-1231 stop adds
+the named pin's net to the list and ends the session, so that no session
+holds two routers.
+
+The flow's ``eco.tcl`` (8d7b66c, with the 10 ps slew margin) ran first
+on the extraction of r18's route: before it, setup -25.4 ps at SS (66
+endpoints, -0.460 ns), hold +1.6 ps at FF, 20 slew pins, no router
+markers. It inserted 38 buffers on 37 slew nets, resized 65 cells for
+setup (RSZ-0062: not all repaired), and added 97 hold cells to bring hold
+at FF from +1.6 to its 8 ps margin; 489 nets were left for the router.
+
+==========  ===========  ==================================================
+Attempt     Time         Result
+==========  ===========  ==================================================
+1           36 min       pass 0: 5,062 violations (15 min); pass 1: 1,312
+                         (16 min); DRT-1231 early in pass 2 on
+                         ``u_search.u_stage_2.q[16]/SE``, a register that
+                         the repair had not touched (net ``net18425``)
+==========  ===========  ==================================================

@@ -208,10 +208,13 @@ Detailed routing and the eco route each need about 30 to 40 GB of memory,
 so nothing large should run beside them on a 48 GB machine.
 
 On the current flow the stages took: synthesis 4.1 min (r11), global
-placement 31.5 min, detailed placement 5.6 min (r14d), clock tree 17.2
-min (r14e), global route 44.8 min (r16), detailed route 2 h 42 min,
-finish, GDS and views 6.3 min, sign-off about 23 min (r17). The eco stage
-has never ended (see the open items).
+placement 25.2 min at 3 threads (19.8 to 35.1 min at 4 before),
+detailed placement 5.4 min, clock tree 13.5 min (r19), global route
+53.0 min (r18; 68.3 min at 3 threads in r19), detailed route 1 h 53 min,
+finish and GDS 0.7 min, views 6.1 min, sign-off with the own checks
+about 34 min (r18), together about 4 h 16 min. The eco stage ended once,
+on r17, run by hand, in about 2 h 20 min (section 8 of
+`runs/r18_calibrated.rst`).
 
 ## Status
 
