@@ -567,15 +567,15 @@ One block is searched per slot, so the search holds 45 cycles per block,
 the specification's bound. The figures for a frame pair at full size follow
 from the slot count.
 
-=============================  ================  ============
-Item                           Cycles            Time
-=============================  ================  ============
-one slot                       45                42.4 ns
-both eyes' 115,200 blocks      5,184,000         4.88 ms
-frame pair with lead-in, drain 5,205,645         4.90 ms
-7,372,800 pixels at 2 a cycle  3,686,400         3.47 ms
-frame interval at 120 Hz       --                8.33 ms
-=============================  ================  ============
+===============================  ================  ============
+Item                             Cycles            Time
+===============================  ================  ============
+one slot                         45                42.4 ns
+both eyes' 115,200 blocks        5,184,000         4.88 ms
+frame pair with lead-in, drain   5,205,645         4.90 ms
+7,372,800 pixels at 2 a cycle    3,686,400         3.47 ms
+frame interval at 120 Hz         --                8.33 ms
+===============================  ================  ============
 
 The renderer uses 32 of the 45 cycles of a slot, so its pixel rate is 1.42
 pixels a cycle on average over the frame pair.
