@@ -35,22 +35,22 @@ recorded.
 The table below compares the trial with r05 (old chains, no moves) and r06
 (old chains, moves). Setup is at SS and hold at FF, with 5% derates.
 
-================================  ========  ========  ===========
-Point                             r05       r06       r08
-================================  ========  ========  ===========
-hold buffers at the tree          5,072     5,072     2,169
-hold WNS after the tree (ps)      -19.6     -19.6     +4.9
-cells after the tree              100,636   100,636   97,752
-setup WNS after repair (ps)       -121.1    -82.5     -89.9
-setup TNS after repair (ps)       -1,036    -1,169    -775
-failing setup endpoints           53        58        30
-hold WNS after repair (ps)        -24.2     -65.8     +7.7
-failing hold endpoints            10        52        0
-core_clk flop skew, SS (ps)       223.6     208.4     145.4
-core_clk flop skew, FF (ps)       160.9     --        122.1
-mean SRAM lead, SS / FF (ps)      51.8/57.1 --        45.8/52.7
-instances after repair            109,067   109,665   104,554
-================================  ========  ========  ===========
+================================  ==========  ==========  ===========
+Point                             r05         r06         r08
+================================  ==========  ==========  ===========
+hold buffers at the tree          5,072       5,072       2,169
+hold WNS after the tree (ps)      -19.6       -19.6       +4.9
+cells after the tree              100,636     100,636     97,752
+setup WNS after repair (ps)       -121.1      -82.5       -89.9
+setup TNS after repair (ps)       -1,036      -1,169      -775
+failing setup endpoints           53          58          30
+hold WNS after repair (ps)        -24.2       -65.8       +7.7
+failing hold endpoints            10          52          0
+core_clk flop skew, SS (ps)       223.6       208.4       145.4
+core_clk flop skew, FF (ps)       160.9       --          122.1
+mean SRAM lead, SS / FF (ps)      51.8/57.1   --          45.8/52.7
+instances after repair            109,067     109,665     104,554
+================================  ==========  ==========  ===========
 
 Sixteen gates were moved in the first pass and none in the second. Global
 routing has no overflow (M2 39.0%, M3 34.0%, M4 34.6%). The worst setup

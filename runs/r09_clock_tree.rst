@@ -2,9 +2,9 @@
 .. r09_clock_tree.rst   Clock tree through the gates, CTS trials
 .. ----------------------------------------------------------------------
 
-=============================================
+==============================================
 Run r09: clock tree balanced through the gates
-=============================================
+==============================================
 
 1 Purpose
 =========

@@ -53,21 +53,21 @@ the detailed route of r11.
 
 The table below compares the trial with r11 on the same placement.
 
-=====================================  ===================  ===================
-Figure                                 r11                  r12
-=====================================  ===================  ===================
-leaf buffers moved                     --                   444
-clock tree: WNS, TNS                   -1.0 ps, -1.9 ps     -1.0 ps, -1.9 ps
-clock tree: hold, hold buffers         +5.0 ps, 2,363       +4.6 ps, 2,310
-tree: register spread at SS            71.1 ps              76.3 ps
-tree: gate-group spread at SS          52.9 ps              55.7 ps
-tree: worst leaf skew in a group       21.6 ps              29.6 ps
-global route: routing demand           1,956,966            2,008,215
-global route: WNS, TNS                 -151.6 ps, -14.07 ns -203.2 ps, -29.02 ns
-global route: failing setup endpoints  441                  672
-global route: hold, failing endpoints  -129.2 ps, 146       -118.9 ps, 138
-``u_fill.u_extra_data`` group 1 late   152.0 ps             191.3 ps
-=====================================  ===================  ===================
+=====================================  ======================  ======================
+Figure                                 r11                     r12
+=====================================  ======================  ======================
+leaf buffers moved                     --                      444
+clock tree: WNS, TNS                   -1.0 ps, -1.9 ps        -1.0 ps, -1.9 ps
+clock tree: hold, hold buffers         +5.0 ps, 2,363          +4.6 ps, 2,310
+tree: register spread at SS            71.1 ps                 76.3 ps
+tree: gate-group spread at SS          52.9 ps                 55.7 ps
+tree: worst leaf skew in a group       21.6 ps                 29.6 ps
+global route: routing demand           1,956,966               2,008,215
+global route: WNS, TNS                 -151.6 ps, -14.07 ns    -203.2 ps, -29.02 ns
+global route: failing setup endpoints  441                     672
+global route: hold, failing endpoints  -129.2 ps, 146          -118.9 ps, 138
+``u_fill.u_extra_data`` group 1 late   152.0 ps                191.3 ps
+=====================================  ======================  ======================
 
 The trial was stopped after this read-out, before repair. Moving the
 leaves did not help: setup at global route got worse by 52 ps and twice
