@@ -26,8 +26,8 @@ Its routed database, before any eco stage, was signed off without
 and mode, and IR drop (VDD 0.49%, VSS 0.47%) clean. Open: setup at SS
 -25.4 ps on 70 endpoints, 20 data pins over the slew limit at SS, one
 port register 58.6 ps early, and 3 clock pins at 67.4 ps at TT; "ir"
-fails only because its pending row of r17 is still there, and "record"
-because `runs/signoff.csv` holds r07's figures. The tree and global
+failed only on r17's pending row, removed since, and "record" because
+`runs/signoff.csv` holds r07's figures. The tree and global
 route stages of the commits since (trial r19, not routed) move that
 port register into its window and end the global route at +4.1 ps.
 
