@@ -187,7 +187,7 @@ Other targets are listed below.
 | `make gpl`, `make place` | global placement, then chains, port buffers and detailed placement |
 | `make cts`, `make grt` | clock tree with setup repair at SS and hold repair at SS and FF, global route with repair |
 | `make route` | detailed route, at most `ROUTE_END_ITER` passes (15 by default) |
-| `make eco` | repair of setup, hold, slew and router markers on the routed database, incremental route, extraction and before-and-after figures |
+| `make eco` | repair of setup, hold, slew and router markers on the routed database, the whole block routed again on the repair's guides (the routed database is kept when the repair opens no net), extraction and before-and-after figures |
 | `make finish`, `make gds` | fill, decap, final database, DEF and netlist, then GDS |
 | `make views` | hand-off LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views` |
 | `make signoff` | everything to the views, then `signoff run signoff/poteau_memc.toml --record` and the own checks (scan shift on the final netlist with its self-test, four-state reset simulation, utilisation and SLVT share, clock skew and SRAM lead per corner), summary in `build/signoff_own/summary.txt` |
