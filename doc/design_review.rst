@@ -466,7 +466,10 @@ findings below came from those reads, not from a reviewer.
        again on a scan enable pin of an untouched register; the
        whole-block reroute of the same repair then ended at zero
        violations after 10 passes (2 h 5 min at 12 threads) with no stop.
-       Closed for function; its cost stays under C3.
+       r18: a kept-wire route, a fresh session per attempt with the named
+       nets' wires removed, stopped on DRT-1231 in the third pass of both
+       attempts (about 40 minutes each), on other untouched pins each
+       time. Closed for function; its cost stays under C3.
    * - F5
      - The detailed route of r17 left its last violations (4 at the pass
        cap, 41 of 67 after pass 5) on the first nets below the clock

@@ -298,4 +298,18 @@ Attempt     Time         Result
                          (16 min); DRT-1231 early in pass 2 on
                          ``u_search.u_stage_2.q[16]/SE``, a register that
                          the repair had not touched (net ``net18425``)
+2           41 min       that net's wire removed as well; pass 0: 5,066;
+                         pass 1: 1,313; DRT-1231 in pass 2 on two other
+                         untouched registers, ``u_render.u_wn_step.q[0]/SI``
+                         and ``u_search.u_stage_1.q[41]/SE``
 ==========  ===========  ==================================================
+
+Each attempt stopped in its third pass on pins that the earlier one had
+passed, as r11's eco did (finding F4), at about 40 minutes an attempt, so
+the trial was stopped after the second, at 02:25. Peak memory was
+39.5 GB. The kept-wire route is not carried into the flow, and the eco
+stage keeps its whole-block route (r17: 2 h 5 min), which the 5-hour
+target cannot bear beside the 4 h 16 min of section 8. The eco repair's
+own figures: its setup repair ended with RSZ-0062 (not every violation
+repaired), and its hold repair at +8.0 ps at FF on its estimate; neither
+was routed.

@@ -95,7 +95,10 @@ Each open item stands in `signoff/pending` with its figure and cause.
 * The eco stage: on r17 its whole-block route ended clean in 2 h 5 min.
   Its repair adds hold cells wherever hold is within 8 ps, so it always
   opens nets (97 hold cells on r18). A route that keeps the routed wires
-  is being tried on r18 (section 9 of its record).
+  was tried on r18 with a fresh session per attempt: both attempts
+  stopped on DRT-1231 in their third pass, about 40 minutes in, on pins
+  of registers the repair had not touched, other pins each time
+  (section 9 of its record).
 * `make signoff` has not been shown within 5 hours: r18's and r19's
   stage times add up to 4 h 16 min without an eco stage, so the eco
   route must stay under about 40 minutes.
