@@ -79,8 +79,9 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 * Setup at SS misses by 25.4 ps on 70 endpoints on r18's extracted
   route, before any eco stage. With layer values fitted to r17's
-  extraction (`scripts/fit_layer_rc.py`, finding F6) the global route's
-  estimate now lands within 2 ps of the extraction (r17: 90 ps off).
+  extraction (`scripts/fit_layer_rc.py`, finding F6) the global route
+  stage's own summary now lands within 2 ps of the extraction (r17:
+  90 ps off).
   The global route stage's second setup repair (5227cb7), which follows
   the hold repair, ended trial r19 at +4.1 ps on that estimate; it has
   not been routed.
@@ -109,7 +110,7 @@ Each open item stands in `signoff/pending` with its figure and cause.
 * Register skew after routing is 87.0 ps at SS (aim about 50 ps);
   insertion delay is 394.1 ps.
 * The integration datasheet's pin, supply, power and IR figures come
-  from r17; its clock, interface budget and view timing figures still
+  from r18; its clock, interface budget and view timing figures still
   come from r07. `scripts/check_view_timing.py` fails on r17's and r18's
   sign-off runs ("no setup slack from fill_tuser"): it reads an input's
   setup from the endpoints whose worst path starts at that input, and no
