@@ -29,6 +29,13 @@ if {![file readable $spef]} {
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
+# The SDC sets the port budgets at the mean register arrival, which it
+# reads when it is loaded, so it is read again over the extracted wires.
+# Read before them (by open_stage), r20's routed database gave the scan
+# ports a reference register 6.7 ps early at FF, and hold from scan_in[6]
+# read -7.9 ps here against sign-off's -1.2 ps; read again, -1.2 ps.
+read_constraints
+
 # ======================================================================
 # Figures before
 # ======================================================================

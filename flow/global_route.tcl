@@ -219,6 +219,66 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 4 -verbose
 set_dont_use [get_lib_cells $hold_delay_cells]
 reroute_changed
+
+# The estimate reads slew low on the slowest nets: on r20 the 184 pins
+# over 240 ps after the detailed route read a median 10% and at most 19%
+# above their estimate here (the worst, a stage-1 to stage-2 net of 139 um
+# with one load, 290.5 against 249.7 ps), so a margin of 10% let three
+# pins on two nets over the 280 ps limit and left 12 more within 5 ps of
+# it. With 20% (224 ps here) the worst of those ratios still ends below
+# the limit. On r20's result of the repairs above it
+# added 238 buffers in 64 s; setup went from +5.0 to +6.4 ps and hold
+# from +5.7 to +0.7 ps, which the next repair takes back.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -verbose
+reroute_changed
+
+# Input ports hold to a further 8 ps. Their hold check runs from the
+# mean register arrival, which the detailed route moves with the whole
+# tree, to one register, and the estimate reads their short wires long:
+# r20's scan_in[6] path to u_render.u_wn_step.q[265] SI read +4.9 ps
+# here and -1.2 ps at sign-off (13.2 fF of wire and pin estimated, 7.6 fF
+# extracted). The input budgets' minimum delays are lowered by the margin
+# for this repair only, and the SDC is read again after it. On r20's
+# result it added 30 cells in 38 s (hold +0.7 to +7.8 ps, that path
+# +42.0 ps).
+proc tighten_port_hold {margin} {
+    set file $::env(REPORTS_DIR)/5_grt_port_hold.sdc
+    write_sdc $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    # write_sdc writes ns; the commands here take the Liberty's ps
+    if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+        error "grt: time unit [sta::unit_scale time] s, not ps"
+    }
+    set count 0
+    foreach line $lines {
+        if {[regexp {^set_input_delay (\S+) (.* -min .*)$} $line -> value rest]} {
+            eval set_input_delay [expr {$value * 1000.0 - $margin}] $rest
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "grt: no minimum input delay in the SDC"
+    }
+    return $count
+}
+puts "grt: [tighten_port_hold 8.0] minimum input delays lowered by 8 ps"
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin 4 -verbose
+set_dont_use [get_lib_cells $hold_delay_cells]
+reroute_changed
+read_constraints
+set_propagated_clock [all_clocks]
+set_signoff_derates
+unset_case_analysis [get_ports {scan_en scan_in*}]
+
+# Setup again after those cells, to the margin of the repair above
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 15 -skip_buffer_removal -verbose
+reroute_changed
 set_case_analysis 0 [get_ports {scan_en scan_in*}]
 
 global_connect
