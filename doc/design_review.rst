@@ -615,3 +615,38 @@ findings below came from those reads, not from a reviewer.
        of each other (r18's tree: 22.9 ps). r20 after routing: clock
        slew 59.8 ps at TT, none over 60 ps. Closed.
 
+   * - F11
+     - After r20's detailed route one pin read 290.5 ps of slew at SS
+       against the 280 ps limit (``u_search.u_refine.g_lane[2]`` stage 2
+       register ``q[86]`` D), two more 281.1 ps, and 12 more lay within
+       5 ps of the limit. The eco stage's swaps cleared two of them; the
+       last one sent it to the resizer and a whole-block route.
+     - serious
+     - The global route's estimate reads slew low on the slowest nets.
+       Over the 184 pins above 240 ps after routing the extracted slew
+       was a median 10% and at most 19% above the estimate, and the
+       global route's last slew repair ran at a 10% margin. The worst
+       pin ends a 139 um net with one load from an XNOR2x2 of stage 1's
+       logic, across the die. The stage now repairs slew once more at a
+       20% margin after its last repairs (21954da).
+     - On r20's saved global route: 238 buffers in 64 s, no pin over
+       224 ps, the worst pin of r20 at 76.6 ps on the estimate. Run r21.
+   * - F12
+     - r20's sign-off read shift-mode hold at FF at -1.2 ps from
+       ``scan_in[6]`` to ``u_render.u_wn_step.q[265]`` SI, which the
+       global route had left at +4.9 ps. The eco stage, once it timed the
+       scan inputs, read the same path at -7.9 ps.
+     - moderate
+     - Two causes. The estimate read the port buffer's short output
+       net long (13.2 fF estimated, 7.6 fF extracted), so its buffer and
+       wire took 15.4 ps less after routing; and the capture register arrives
+       42 ps after the mean register at FF, which is where the input
+       budgets start. The eco stage read the SDC before the extracted
+       wires, so its budgets started at a register 6.7 ps earlier than
+       sign-off's. The global route stage now repairs hold at the input
+       ports to 8 ps beyond its other hold repairs, and the eco stage and
+       its report read the SDC again after the SPEF (21954da).
+     - On r20's routed database the eco stage's figures now equal
+       sign-off's (hold FF func +2.6 ps, shift path -1.2 ps, setup +3.1
+       ps). On r20's saved global route the port repair added 30 cells
+       and that path read +42.0 ps. Run r21.
