@@ -185,7 +185,10 @@ covers it. A finding whose covering run has not been made says so.
        the current flow): register spread 60.6 ps at the tree, 95.7 ps
        at global route and 63.4 ps after routing at SS (49.5 ps at FF),
        mean insertion 395.8 ps; port skew 28.6 ps and clock slew 59.8 ps
-       at TT, both met. Open against the aim of about 50 ps at SS.
+       at TT, both met. r21: 61.3 ps at the tree, 93.2 ps at global route
+       and 60.8 ps after routing at SS (47.4 ps at FF), mean insertion
+       394.4 ps, port skew 29.0 ps, clock slew 58.6 ps at TT; signed off.
+       Open against the aim of about 50 ps at SS.
    * - C2
      - Global-route capacity cut by only 0.20 on M2 and 0.10 above; the
        detailed router's first pass left 44,775 violations and the route
@@ -204,7 +207,8 @@ covers it. A finding whose covering run has not been made says so.
        whose rule is dropped since 8d7b66c (run r18). r18 and r20 ended
        at zero violations within the cap (10 and 11 passes, 1 h 53 min
        and 1 h 52 min); r20's last 84 violations after pass 5 lay at the
-       shadow rows' spot (F5). The cap of 15 stays as a guard; the stock
+       shadow rows' spot (F5). r21: zero after 8 passes in 1 h 48 min,
+       its last 38 at the same spot. The cap of 15 stays as a guard; the stock
        limit was not tried.
    * - C3
      - A full rebuild takes about 7 h, so make signoff has not been
@@ -220,7 +224,11 @@ covers it. A finding whose covering run has not been made says so.
        stage's threshold swaps met setup in 160 s, but one slew pin left
        sent it into a whole-block route, so the run was stopped there
        (record ``runs/r20_clean.rst``). Without that route the run
-       time would be about 4 h 37 min.
+       time would be about 4 h 37 min. r21 ran make signoff from an
+       empty build folder to its end in 4 h 39 min 57 s (record
+       ``runs/r21_clean.rst``), the eco stage keeping the route, with
+       SIGNOFF PASS. Closed, as long as the eco stage's swaps suffice
+       (C8).
    * - C4
      - The two 256x64 macros stand as islands in the search core; the
        congestion and the router's last violations sit at the block
@@ -261,7 +269,10 @@ covers it. A finding whose covering run has not been made says so.
        pins, most of them clock gate enables detoured by the global route
        stage's incremental routes (F9), which repairs slew again after
        its last route since e8bb24e. r20: 3 pins on the extracted route,
-       1 after the eco stage's driver swaps. Open.
+       1 after the eco stage's driver swaps. Since 21954da the global
+       route stage repairs slew once more at 20% (F11). r21: no pin over
+       the limit after routing (worst 250.4 ps at SS), 1,458 port
+       buffers, fanout at most 32. Closed.
    * - C7
      - Hold repair added 5,072 buffers (2,169 with chains by gate) and 10
        FF misses remain.
@@ -276,7 +287,10 @@ covers it. A finding whose covering run has not been made says so.
        global route; after routing hold is met in the functional mode
        (FF +2.6 ps) and misses by 1.2 ps at FF in shift mode on one scan
        input path, which the eco stage did not read (its scan inputs were
-       held; freed since 58666d7). Open.
+       held; freed since 58666d7). r21 (F12): 1,098 hold cells at the
+       tree and 263 at global route, 20 of them on input ports; hold met
+       in both modes at SS (+18.4 ps), TT (+9.4 ps) and FF (+0.4 ps, at
+       an SRAM data input). Closed.
    * - C8
      - No scripted stage works on the routed database.
      - serious
@@ -296,7 +310,10 @@ covers it. A finding whose covering run has not been made says so.
        needed the resizer, and so the whole-block route, which the run
        did not wait for. A route of only the changed nets with the other
        wires kept still stops (DRT-1231) or sweeps the whole die (F4).
-       Open.
+       r21: setup -16.3 to +3.0 ps with 62 cells to SLVT, nothing else
+       missed, and the stage kept the route (411 s with its extractions).
+       Closed for r21; a repair that moves a pin still needs the
+       whole-block route.
    * - C9
      - constraints/func.sdc held the scan inputs only under sign-off, so
        the flow, sign-off and the views timed different paths.
@@ -630,7 +647,9 @@ findings below came from those reads, not from a reviewer.
        logic, across the die. The stage now repairs slew once more at a
        20% margin after its last repairs (21954da).
      - On r20's saved global route: 238 buffers in 64 s, no pin over
-       224 ps, the worst pin of r20 at 76.6 ps on the estimate. Run r21.
+       224 ps, the worst pin of r20 at 76.6 ps on the estimate. r21: 222
+       buffers in 147 nets at global route, and after routing no pin over
+       the limit (worst 250.4 ps at SS). Closed.
    * - F12
      - r20's sign-off read shift-mode hold at FF at -1.2 ps from
        ``scan_in[6]`` to ``u_render.u_wn_step.q[265]`` SI, which the
@@ -649,4 +668,6 @@ findings below came from those reads, not from a reviewer.
      - On r20's routed database the eco stage's figures now equal
        sign-off's (hold FF func +2.6 ps, shift path -1.2 ps, setup +3.1
        ps). On r20's saved global route the port repair added 30 cells
-       and that path read +42.0 ps. Run r21.
+       and that path read +42.0 ps. r21: 20 cells on 23 input endpoints
+       at global route; after routing ``scan_in`` hold +11.7 ps at FF and
+       the eco stage's hold figure equal to sign-off's (+0.4 ps). Closed.

@@ -17,33 +17,27 @@ streams and the register map are given in the Poteau-MEMC block
 specification and the Poteau-MEMC interface specification. This datasheet
 gives what the engineer who places the block in a chip needs.
 
-Every measured figure names the run that made it. No layout of the block
-is signed off yet. The latest routed layout is run r20, the first
-``make signoff`` from an empty build folder on the current flow, taken
-with its eco stage's threshold swaps alone through finish, GDS, views
-and sign-off (verdict FAIL: hold in shift mode at FF by 1.2 ps on one
-scan input path, one data pin over its slew limit; see section 12 and
-the README). The pin and supply tables, the cell count, the power and
-the IR drop below come from run r18, whose outline, pins and grid r20
-keeps (r20's power 90.17 mW and IR drop 0.49% and 0.45% agree). The
-clock, interface budget and view timing figures of sections 4 to 6 still
-come from run r07, the first routed layout (commit 63b1eb9, verdict FAIL),
-on the earlier floorplan, and stand until a later layout is
-signed off. The main figures of the block are listed below.
+Every measured figure names the run that made it. The block is signed
+off by run r21, a ``make signoff`` from an empty build folder whose
+sign-off verdict is PASS (section 12). The timing tables of sections 3,
+4, 6 and 7 are printed from that run by ``scripts/datasheet_timing.py``,
+and the pin and supply tables of section 2 by ``scripts/pin_table.py``.
+Figures still marked with an older run were not measured again. The main
+figures of the block are listed below.
 
 =================================  =============================================  ======
 Item                               Value                                          Run
 =================================  =============================================  ======
-outline                            257.04 x 183.60 um, origin at the lower left   r18
-core                               252.72 x 179.28 um, 2.16 um in from the edge   r07
+outline                            257.04 x 183.60 um, origin at the lower left   r21
+core                               252.72 x 179.28 um, 2.16 um in from the edge   r21
 core clock                         ``core_clk``, 941.18 ps (1.0625 GHz)           --
 register-port clock                ``cfg_clk``, 5 ns, asynchronous to core_clk    --
-standard cells (final layout)      100,148 and 5,555 taps, utilisation 57.3%      r18
+standard cells (final layout)      100,531 and 5,555 taps, utilisation 57.4%      r21
 SRAM macros                        9 (section 10)                                 --
-signal pins                        1,516 on M4, M5 and M6                         r18
-supply pins                        VDD and VSS, 24 M7 straps each                 r18
+signal pins                        1,516 on M4, M5 and M6                         r21
+supply pins                        VDD and VSS, 24 M7 straps each                 r21
 supply                             0.63 V at SS, 0.70 V at TT, 0.77 V at FF       --
-power, workload at TT              90.15 mW (estimate, section 8)                 r18
+power, workload at TT              90.17 mW (estimate, section 8)                 r21
 =================================  =============================================  ======
 
 2 Pins
@@ -126,16 +120,17 @@ midway between early and late.
 =========  ======  ===========  ===========  ============  =============  ============  ======
 Clock      Corner  Liberty min  Liberty max  Register min  Register mean  Register max  Run
 =========  ======  ===========  ===========  ============  =============  ============  ======
-core_clk   SS      371.9 ps     644.2 ps     406.1 ps      480.4 ps       619.4 ps      r07
-core_clk   FF      215.9 ps     410.9 ps     249.8 ps      291.2 ps       397.0 ps      r07
-cfg_clk    SS      54.3 ps      66.7 ps      69.8 ps       70.7 ps        71.8 ps       r07
-cfg_clk    FF      33.9 ps      38.4 ps      40.4 ps       41.2 ps        42.2 ps       r07
+core_clk   SS      304.6 ps     452.5 ps     365.4 ps      394.4 ps       426.2 ps      r21
+core_clk   FF      185.6 ps     281.2 ps     224.5 ps      240.5 ps       271.9 ps      r21
+cfg_clk    SS      54.3 ps      66.0 ps      66.8 ps       67.8 ps        68.5 ps       r21
+cfg_clk    FF      33.3 ps      37.5 ps      38.8 ps       39.7 ps        40.3 ps       r21
 =========  ======  ===========  ===========  ============  =============  ============  ======
 
 The Liberty arcs are the model writer's own bounds of the tree, taken
 without the clock port's driver and without derates. They differ from the
-register arrivals by up to 34 ps, and the cause of each difference has not
-been read further.
+register arrivals by up to 61 ps at SS (the Liberty minimum below the
+earliest register), and the cause of each difference has not been read
+further.
 
 3.3 Latency for balancing
 -------------------------
@@ -150,16 +145,17 @@ below should be given to it instead.
 =========  ==============  ==============  ==============  ======
 Clock      SS              TT              FF              Run
 =========  ==============  ==============  ==============  ======
-core_clk   480.4 ps        358.4 ps        291.2 ps        r07
-cfg_clk    70.7 ps         51.7 ps         41.2 ps         r07
+core_clk   394.4 ps        296.2 ps        240.5 ps        r21
+cfg_clk    67.8 ps         49.7 ps         39.7 ps         r21
 =========  ==============  ==============  ==============  ======
 
-The 1,719 registers that sign-off counts as port registers arrive within
-47.1 ps (5% of the period)
-of the mean, with one exception in r07, a refinement-lane register at
-56.9 ps. The SRAM clock pins are taken ahead of the mean register arrival
-by 43.3 ps at SS (31.5 to 56.9 ps over the nine macros) and 52.4 ps at FF
-(r07, estimates), against about 60 ps planned.
+The 1,718 ``core_clk`` registers that sign-off counts as port registers
+arrive within 29.0 ps of the mean at SS, 21.1 ps at TT and 16.7 ps at FF,
+against a window of 47.1 ps (5% of the period), and the 65 ``cfg_clk``
+port registers within 1.0 ps (r21). The SRAM clock pins are taken ahead
+of the mean register arrival by 49.0 ps at SS (30.1 to 66.7 ps over the
+nine macros) and 32.0 ps at FF (17.1 to 44.6 ps), against about 60 ps
+planned (r21, estimates).
 
 4 Interface timing
 ==================
@@ -179,26 +175,26 @@ setup slack at SS and worst hold slack at FF over the interface's ports.
 ============================  ==========  ========  ==============  =============  ==========  =====
 Interface                     Clock       Budget    Budget, ps      Setup, SS      Hold, FF    Run
 ============================  ==========  ========  ==============  =============  ==========  =====
-fill stream in                core_clk    45%       423.5           +82.5 ps       +15.6 ps    r07
-fill_tready, vector stream    core_clk    45%       423.5           +243.6 ps      +44.8 ps    r07
-pix_tready                    core_clk    40%       376.5           +13.1 ps       +30.6 ps    r07
-pixel stream out              core_clk    40%       376.5           +378.7 ps      +49.6 ps    r07
-fabric_in                     core_clk    55%       517.6           -64.0 ps       +36.9 ps    r07
-fabric_out                    core_clk    55%       517.6           +201.5 ps      +33.5 ps    r07
-register port in              cfg_clk     40%       2,000           +2,841.5 ps    +11.4 ps    r07
-register port out             cfg_clk     40%       2,000           +2,795.6 ps    +40.0 ps    r07
-scan_out, functional mode     both        40%       376.5, 2,000    +192.5 ps      +66.5 ps    r07
+fill stream in                core_clk    45%       423.5           +84.8 ps       +27.5 ps    r21
+fill_tready, vector stream    core_clk    45%       423.5           +250.3 ps      +49.0 ps    r21
+pix_tready                    core_clk    40%       376.5           +78.2 ps       +44.8 ps    r21
+pixel stream out              core_clk    40%       376.5           +249.4 ps      +45.6 ps    r21
+fabric_in                     core_clk    55%       517.6           +6.6 ps        +11.0 ps    r21
+fabric_out                    core_clk    55%       517.6           +227.9 ps      +37.7 ps    r21
+register port in              cfg_clk     40%       2,000           +2,800.9 ps    +15.0 ps    r21
+register port out             cfg_clk     40%       2,000           +2,810.2 ps    +51.8 ps    r21
+scan_out, functional mode     both        40%       376.5, 2,000    +139.4 ps      +48.6 ps    r21
 ============================  ==========  ========  ==============  =============  ==========  =====
 
 Chains 0 to 15 run on ``core_clk`` and chain 16 on ``cfg_clk``, so the scan
 outputs take 376.5 ps and 2,000 ps. In functional mode the scan inputs are
-held low at sign-off and are not timed. In r07, 30 of the 528 ``fabric_in``
-bits miss setup at SS, by up to 64.0 ps (``fabric_in[477]``), which is part
-of the setup miss listed in section 12.
+held low at sign-off and are not timed. In r21 every interface meets its
+budgets at both corners. The tightest is ``fabric_in``, with +6.6 ps of
+setup at SS (``fabric_in[397]``).
 
 The resets are not given a budget. Each feeds only a two-flop synchroniser
 and is bounded to one period of its clock (941.18 ps and 5 ns) with no hold
-check. The worst reset slack is +890.3 ps at SS (r07).
+check. The worst reset slack is +865.2 ps at SS (r21).
 
 4.2 Liberty models against sign-off
 -----------------------------------
@@ -209,29 +205,29 @@ clock-to-output tables at the outputs, written by OpenSTA's
 ``write_timing_model`` from the routed layout. Such a model carries no
 derate, no clock uncertainty and no driver at the ports. The difference to
 the sign-off run was measured with ``scripts/check_view_timing.py`` at six
-inputs and five outputs, and its output for r07 is
-``runs/r07_view_timing.txt``. The results are given below, as the sign-off
+inputs and five outputs, and its output for r21 is
+``runs/r21_view_timing.txt``. The results are given below, as the sign-off
 figure less the Liberty figure.
 
 =========================================  ================  ===============  ======
 Figure                                     SS                FF               Run
 =========================================  ================  ===============  ======
-input setup, core_clk ports                +72 to +83 ps     +45 to +50 ps    r07
-input hold, core_clk ports                 +54 to +65 ps     +31 to +36 ps    r07
-input setup and hold, register port        +2 to +32 ps      +1 to +15 ps     r07
-clock to output (latest)                   -4 to +26 ps      -4 to +11 ps     r07
-clock to output (earliest)                 -35 to -20 ps     -21 to -9 ps     r07
+input setup, core_clk ports                +61 to +95 ps     +36 to +50 ps    r21
+input hold, core_clk ports                 +17 to +45 ps     +16 to +30 ps    r21
+input setup and hold, register port        -3 to +39 ps      -1 to +18 ps     r21
+clock to output (latest)                   +8 to +16 ps      +4 to +7 ps      r21
+clock to output (earliest)                 -28 to -8 ps      -14 to -5 ps     r21
 =========================================  ================  ===============  ======
 
 Two rules follow for the parent.
 
 * The models are optimistic at the inputs, at the ports compared by up to
-  83 ps of setup and 65 ps of hold at SS on core_clk, and 50 ps and 36 ps
+  95 ps of setup and 45 ps of hold at SS on core_clk, and 50 ps and 30 ps
   at FF. A parent that closes timing on the models should keep that
   margin, or time the inputs against the budgets of section 4.1 directly.
 * The models hold one clock-to-output arc, the latest. The earliest output
-  change comes up to 35 ps sooner at SS (``reg_ack``) and 21 ps sooner at
-  FF (``fill_tready``), so the parent's hold check at the block's outputs
+  change comes up to 28 ps sooner at SS and 14 ps sooner at FF (both
+  ``fill_tready``), so the parent's hold check at the block's outputs
   needs that much margin.
 
 The clock-to-output tables are indexed by the whole capacitance on the
@@ -292,13 +288,13 @@ three segments are given below.
 ========================  ==============  =============  ======
 Segment                   Setup, SS       Hold, FF       Run
 ========================  ==============  =============  ======
-fabric_in to stage 1      -64.0 ps        +36.9 ps       r07
-stage 1 to stage 2        +705.2 ps       +6.4 ps        r07
-stage 2 to fabric_out     +201.5 ps       +33.5 ps       r07
+fabric_in to stage 1      +6.6 ps         +11.0 ps       r21
+stage 1 to stage 2        +392.3 ps       +102.0 ps      r21
+stage 2 to fabric_out     +227.9 ps       +37.7 ps       r21
 ========================  ==============  =============  ======
 
-The input side misses in r07 (section 4.1), so a parent that uses the whole
-55% on ``fabric_in`` will not meet timing with this layout.
+The input side has the least margin, +6.6 ps of setup at SS in r21, so the
+parent must keep ``fabric_in`` within its 55%.
 
 7 Scan
 ======
@@ -314,14 +310,14 @@ flops that shift through their inverted output.
 ========  =========  =====  ===========================  ========  ======
 Chain     Clock      Flops  Ports                        Inverted  Run
 ========  =========  =====  ===========================  ========  ======
-0         core_clk   686    scan_in[0], scan_out[0]      no        r07
-1 to 7    core_clk   687    scan_in[n], scan_out[n]      yes       r07
-8         core_clk   686    scan_in[8], scan_out[8]      no        r07
-9 to 15   core_clk   687    scan_in[n], scan_out[n]      yes       r07
-16        cfg_clk    70     scan_in[16], scan_out[16]    no        r07
+0         core_clk   686    scan_in[0], scan_out[0]      no        r21
+1 to 7    core_clk   687    scan_in[n], scan_out[n]      yes       r21
+8         core_clk   686    scan_in[8], scan_out[8]      no        r21
+9 to 15   core_clk   687    scan_in[n], scan_out[n]      yes       r21
+16        cfg_clk    70     scan_in[16], scan_out[16]    no        r21
 ========  =========  =====  ===========================  ========  ======
 
-The chains hold 11,060 flops in all (r07). Shift runs at 100 MHz on both
+The chains hold 11,060 flops in all (r21). Shift runs at 100 MHz on both
 clocks with the constraints of ``constraints/shift.sdc``, where every scan
 port has a 40% budget of the 10 ns period (4 ns), the driver
 BUFx2_ASAP7_75t_R and a 4 fF load. The shift-mode figures of the sign-off
@@ -330,17 +326,18 @@ run are given below.
 =====================================  ============  ======
 Figure                                 Value         Run
 =====================================  ============  ======
-worst setup slack, shift, SS           +4,012.5 ps   r07
-worst hold slack, shift, FF            -27.3 ps      r07
-``scan_in`` setup, SS                  +5,608.0 ps   r07
-``scan_in`` hold, FF                   +12.9 ps      r07
-``scan_out`` setup, SS                 +5,454.6 ps   r07
-``scan_out`` hold, FF                  +66.5 ps      r07
+worst setup slack, shift, SS           +4,083.0 ps   r21
+worst hold slack, shift, FF            +0.4 ps       r21
+``scan_in`` setup, SS                  +5,595.9 ps   r21
+``scan_in`` hold, FF                   +11.7 ps      r21
+``scan_out`` setup, SS                 +5,574.7 ps   r21
+``scan_out`` hold, FF                  +48.6 ps      r21
 =====================================  ============  ======
 
-The hold miss in shift is the same fill-unit path that misses hold in
-functional mode (section 12). The project's scan-shift simulation passed
-all 17 chains of the final netlist of r07, and failed, as it should, on a
+The worst shift-mode hold is the functional path from ``u_fill`` to an
+SRAM data input of the luma window, which both modes time alike, and
+rests on the SRAM model (section 10). The project's scan-shift
+simulation passed all 17 chains of the final netlist of r21, and failed, as it should, on a
 copy with chain 5 cut and on one with chains 3 and 12 swapped. Capture
 mode has not been simulated on the netlist.
 
@@ -356,14 +353,14 @@ left out.
 ==============================  ============  ======
 Group                           Power         Run
 ==============================  ============  ======
-clock network                   6.5 mW        r18
-sequential cells                5.5 mW        r18
-combinational cells             9.9 mW        r18
-SRAM macros (estimate)          68.3 mW       r18
-total (estimate)                90.1 mW       r18
-of which leakage                1.4 mW        r18
-workload energy (estimate)      6,780.2 nJ    r18
-workload length                 75.2 us       r18
+clock network                   6.5 mW        r21
+sequential cells                5.5 mW        r21
+combinational cells             9.9 mW        r21
+SRAM macros (estimate)          68.2 mW       r21
+total (estimate)                90.2 mW       r21
+of which leakage                1.4 mW        r21
+workload energy (estimate)      6,781.8 nJ    r21
+workload length                 75.2 us       r21
 ==============================  ============  ======
 
 The static IR drop of each rail is given below, with ideal supplies at the
@@ -374,8 +371,8 @@ The limit is 3% of the supply on each rail.
 =====  ===============  ========================  ======
 Rail   Worst drop       Where (um)                Run
 =====  ===============  ========================  ======
-VDD    0.49%, 3.5 mV    253.368, 50.49            r18
-VSS    0.47%, 3.3 mV    206.982, 117.72           r18
+VDD    0.50%, 3.5 mV    253.476, 50.49            r21
+VSS    0.45%, 3.1 mV    72.035, 25.248            r21
 =====  ===============  ========================  ======
 
 In r17 the VDD drop was 3.80%, on the first row above the south-west
@@ -390,7 +387,7 @@ The abstract LEF obstructs the whole outline on M1 to M7 and on the
 threshold-voltage implant layers. The parent may route over the block on
 M8 and M9 only, and must reach the signal pins from outside the outline on
 their own layers (M4, M5 and M6). Inside the block, signals are routed on
-M2 to M7 (1.004 m of wire in r07) and nothing is routed on M8 or M9. The
+M2 to M7 (1.087 m of wire in r21) and nothing is routed on M8 or M9. The
 parent's M8 supply straps over the block drop onto the M7 pin straps
 (section 2.2).
 
@@ -430,16 +427,16 @@ placement, so that file holds the fill, decap and tap cells, but the views
 stage writes the hand-off netlist from the final database with every
 FILLER, DECAP and TAPCELL master (and every spacer, well tap or end cap
 master) removed, and ``scripts/check_views.py`` fails if one remains. The
-counts of r07 are given below.
+counts of r21 are given below.
 
 ===============================  ================  ==================  ======
 Cells                            ``6_final.v``     hand-off netlist    Run
 ===============================  ================  ==================  ======
-logic and clock cells            103,549           103,549             r07
-SRAM macros                      9                 9                   r07
-tap cells                        5,509             0                   r07
-decap cells                      77,937            0                   r07
-filler cells                     58,740            0                   r07
+logic and clock cells            100,531           100,531             r21
+SRAM macros                      9                 9                   r21
+tap cells                        5,555             0                   r21
+decap cells                      78,880            0                   r21
+filler cells                     57,585            0                   r21
 ===============================  ================  ==================  ======
 
 A parent flow that needs the physical-only cells (for a power-aware or
@@ -448,19 +445,27 @@ layout-versus-netlist check) must take them from the DEF or the GDS.
 12 Sign-off status and limits
 =============================
 
-The latest sign-off run, of r20's routed layout with its eco stage's
-threshold swaps, ended with the verdict FAIL. Its misses, both listed in
-``signoff/pending``, are given below; setup at every corner, functional
-hold at SS, TT and FF, port skew, clock slew, routing, LVS, DRC and IR
-drop passed. The Liberty models of r20 against that sign-off run are
-compared in ``runs/r20_view_timing.txt``.
+Run r21 signed the block off: ``make signoff`` from an empty build folder
+gave ``SIGNOFF PASS`` (28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record not applicable), and every one of the project's
+own checks passed. ``signoff/pending`` is empty. The main sign-off figures
+are given below.
 
 ===========================  ===============================================================
-Check                        Miss (run r20)
+Check                        Result (run r21)
 ===========================  ===============================================================
-hold, shift, FF              -1.2 ps on 1 of 23,852 endpoints, ``scan_in[6]`` to a scan input
-data slew                    1 pin over 280 ps at SS (290.5 ps), none at TT and FF
+setup, functional            +3.0 ps at SS, +139.2 ps at TT, +210.7 ps at FF
+hold, functional             +18.4 ps at SS, +9.4 ps at TT, +0.4 ps at FF
+hold, shift                  +18.4 ps at SS, +9.4 ps at TT, +0.4 ps at FF
+port skew, core_clk          29.0 ps at SS against 47.1 ps
+clock pin slew               58.6 ps at TT against 60 ps
+data slew                    worst 250.4 ps at SS against 280 ps
+routing, LVS                 0 opens, 0 shorts, 0 rule violations
+static IR drop               VDD 0.50%, VSS 0.45% against 3%
 ===========================  ===============================================================
+
+The worst hold path at FF in both modes ends at an SRAM data input, so
+its margin rests on the SRAM model (section 10).
 
 Some things could not be checked on this kit, and the parent should not
 take them as covered.
@@ -468,8 +473,8 @@ take them as covered.
 * No device-level LVS. The kit has no LVS deck, so sign-off traced the
   GDS's metal and vias to the cells' pins and extracted no device.
 * No antenna check. The kit has no antenna rules.
-* DRC ran on 99 of the die's 494 windows, and in r20 74,350 markers of
-  15 rules that stock blocks also break were not judged.
+* DRC ran on 99 of the die's 494 windows, and in r21 74,890 markers of
+  16 rules that stock blocks also break were not judged.
 * The SRAM macros are black boxes in DRC, LVS, timing and power
   (section 10).
 * One set of RC rules serves the slow and the fast corner, so the two

@@ -2,8 +2,8 @@
 .. integration_pins.rst   Signal pins of the abstract LEF by edge
 .. ----------------------------------------------------------------------
 
-.. Generated from build/views/poteau_memc.lef of run r18 by
-   python3 scripts/pin_table.py --run r18 build/views/poteau_memc.lef doc/integration_pins.rst doc/integration_supplies.rst
+.. Generated from build/views/poteau_memc.lef of run r21 by
+   python3 scripts/pin_table.py --run r21 build/views/poteau_memc.lef doc/integration_pins.rst doc/integration_supplies.rst
    Edit the script, not this file.
 
 =====  ===========  =====  =====  =========  ==================  =========  =======  ============================

@@ -11,16 +11,12 @@ Poteau-MEMC release 1.0 notes
 
 Release 1.0 hands off ``poteau_memc``, the motion-extrapolation engine of
 the display controller, as a flat ASAP7 hard macro of 257.04 x 183.60 um
-with nine SRAM macros. It is not yet released, because no layout has
-been signed off, and no candidate commit is named. The last routed
-layout is run r20, the first ``make signoff`` from an empty build folder
-through every stage of the current flow (record ``runs/r20_clean.rst``):
-it was stopped in its eco stage's whole-block route, and its routed
-database with the eco stage's threshold swaps was taken through finish,
-GDS and views and signed off. The figures below come from it. The
-integration datasheet's pin, supply, power and IR tables come from run
-r18; its clock, interface-budget and view timing sections still come
-from run r07 (commit 63b1eb9) on the earlier floorplan.
+with nine SRAM macros. It is signed off by run r21 (record
+``runs/r21_clean.rst``), a ``make signoff`` from an empty build folder
+whose stage inputs are those of commit f94ad15. The release commit
+changes documents only beyond it, and every stage of r21's build folder
+is up to date at that commit. Every figure of the integration datasheet
+that was measured again names r21.
 
 2 Hand-off files
 ================
@@ -57,38 +53,34 @@ after ``make signoff``.
 3 Sign-off verdict
 ==================
 
-Run r20's layout (routed, eco stage's threshold swaps only) was signed
-off by ``scripts/signoff_all.sh`` without ``--record``: ``SIGNOFF FAIL``,
-25 checks passed. Routing, LVS, DRC, IR, power, structure, equivalence,
-gate-level simulation, rtl, bench, coverage, mutants and the goals
-passed. Slack failed on one hold endpoint in shift mode at FF (-1.2 ps)
-and on a pending row with nothing left under it; clocks failed only on
-two such rows (port skew and clock slew now met); record failed because
-the recorded figures were r07's; electrical was open on one slew pin.
-The pending rows were then brought to r20 (commit 4888027), and the same
-results were signed off again with ``--record``: ``SIGNOFF OPEN``, 26
-passed, open: slack and electrical (record, section 10). No
-run of ``signoff run signoff/poteau_memc.toml --release`` was made,
-since the layout is not signed off.
+``make signoff`` of run r21 ran ``signoff run signoff/poteau_memc.toml
+--record`` and the project's own checks: ``SIGNOFF PASS poteau_memc: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``, and scan shift through all 17 chains of the final netlist, its
+self-test, the four-state reset simulation, utilisation (57.4%, SLVT
+share 18.9%) and clock skew at SS and FF passed. ``signoff run
+signoff/poteau_memc.toml --release --out build/signoff_release`` on the
+same results gave ``SIGNOFF PASS poteau_memc: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` (the record compared, 17 of 17 figures).
 
 4 Open items
 ============
 
-The open items are listed below, as recorded in ``signoff/pending``.
+Nothing is pending in ``signoff/pending``. The aims and weaknesses below
+stay open.
 
 ================================  ============================================================
-Item                              State in r20, routed, eco stage's threshold swaps only
+Item                              State in r21
 ================================  ============================================================
-hold, shift mode, FF              -1.2 ps on one endpoint, from ``scan_in[6]`` through its
-                                  port buffer (already RVT) to a scan input; needs a hold
-                                  cell and a route
-data slew                         1 pin over 280 ps at SS (290.5 ps, a stage 2 data pin of
-                                  lane 2); none at TT and FF
+register skew at SS               60.8 ps after routing, against an aim of about 50 ps
+hold margin at FF                 +0.4 ps on a path that ends at an SRAM data input, on the
+                                  typical-only SRAM model
 eco stage                         any repair that moves a pin leads to a whole-block route of
                                   about 2 h; a kept-wire route stops on DRT-1231 or sweeps
                                   the whole die
-run time                          3 h 48 min to the end of the detailed route; ``make
-                                  signoff`` within 5 h has not been shown
+repeatability                     the place stage's ``optimize_mirroring`` does not repeat
+                                  exactly, so runs differ slightly from that stage on
+CI time                           about 30 minutes against the 20-minute aim
 ================================  ============================================================
 
 5 What was run
@@ -99,16 +91,14 @@ The runs behind these notes are listed below.
 =================================  ======================================================  ======
 Command                            Result                                                  Run
 =================================  ======================================================  ======
-``make ci`` at 6d9b377             passed in 26.3 minutes (synthesis cached);              CI
-                                   ``block_cycles`` 45
-``make signoff`` from an empty     stages synth to route in 3 h 48 min; route 0            r20
-build folder                       violations after 11 passes; stopped in the eco
-                                   stage's whole-block route
-eco stage's threshold swaps on     setup -15.1 to +3.1 ps, slew pins 3 to 1, 160 s         r20
-the routed database
-finish, gds, views and             SIGNOFF FAIL (slack: one shift hold endpoint;           r20
-``scripts/signoff_all.sh`` on it   clocks and record: bookkeeping); electrical
-                                   open; ``check_views.py`` passed
+``make ci`` at 0129e52             passed in 31.6 minutes; ``block_cycles`` 45             CI
+``make signoff`` from an empty     SIGNOFF PASS and every own check passed, in 4 h 40      r21
+build folder                       min; route 0 violations after 8 passes; eco stage
+                                   62 threshold swaps, route kept
+``signoff run --release``          SIGNOFF PASS, 29 passed, record compared                r21
+``check_view_timing.py``,          ``runs/r21_view_timing.txt``,                           r21
+``datasheet_timing.py``,           ``runs/r21_datasheet_timing.txt``, the datasheet's
+``pin_table.py``                   pin and supply tables
 =================================  ======================================================  ======
 
 The following were not run or cannot be run on this kit.
@@ -116,14 +106,9 @@ The following were not run or cannot be run on this kit.
 * Device-level LVS, because the kit has no LVS deck. Sign-off traced the
   GDS's metal and vias to the cells' pins only.
 * Antenna checks, because the kit has no antenna rules.
-* ``make signoff`` to its end: r20 was stopped in its eco stage's
-  whole-block route, which would have run past the time available.
 * DRC on the whole die in any run (the deck runs on a sample of windows).
 * Timing, power and layout checks with real memories. The fakeram views
   are abstract and typical-only, so every figure that rests on them is an
   estimate.
 * A simulation of the netlist in scan capture mode, and a timing model of
   scan shift.
-* The datasheet's view timing from r20: ``check_view_timing.py`` ran on
-  r20's views (``runs/r20_view_timing.txt``), but the datasheet keeps
-  r07's view timing. ``pin_table.py`` ran on r18's views.

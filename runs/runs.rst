@@ -49,7 +49,9 @@ Run r20 ran ``make signoff`` from an empty build folder on the flow of
 7af35d6 (record ``runs/r20_clean.rst``) and was stopped in its eco
 stage's whole-block route; its figures are the sign-off of the routed
 database with the eco stage's threshold swaps, and its hold is the worst
-of SS, TT and FF in both modes (shift mode at FF).
+of SS, TT and FF in both modes (shift mode at FF). Run r21 ran ``make
+signoff`` from an empty build folder on the flow of 21954da to its end
+(record ``runs/r21_clean.rst``), with ``SIGNOFF PASS``.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -78,4 +80,5 @@ r17    1694071 (r14e)  sign-off, route  -88.1     -6,033     -1.7 FF     0      
 r18    8d7b66c (r14e)  sign-off, route  -25.4     -481       +2.7 FF     0         0 + 0      14,095
 r19    5227cb7 (r14e)  global route     +4.1      0          -1.0 FF     0         --         --
 r20    7af35d6         sign-off, route  +3.1      0          -1.2 FF     0         0 + 0      14,107
+r21    21954da         sign-off, PASS   +3.0      0          +0.4 FF     0         0 + 0      14,155
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========

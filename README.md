@@ -7,66 +7,59 @@ again half a frame later for the 120 Hz panel. It is a flat ASAP7 hard
 macro of 257.04 x 183.60 um with nine SRAM macros, clocked at 1.0625 GHz
 at the slow corner.
 
-![routed layout of run r20](runs/r20_layout_small.png)
+![routed layout of run r21](runs/r21_layout_small.png)
 
 ## Release 1.0
 
-Release 1.0 is not yet made, and the design is **not signed off**.
-
-Run r20 (`runs/r20_clean.rst`) is the first `make signoff` from an empty
-build folder through every stage of the current flow. Its detailed route
-ended at zero violations 3 h 48 min after the start. The eco stage's
-threshold-voltage swaps, which keep every wire, then met setup, but one
-data pin stayed over the slew limit, so the stage went on to the
-resizer and a whole-block route of about two hours, and the run was
-stopped there. The routed database with those swaps alone was taken
-through the finish, GDS and views stages and signed off:
-`SIGNOFF FAIL` with 25 checks passed. Setup at every corner, hold in
-the functional mode at SS, TT and FF, port skew, clock slew, routing,
-LVS, DRC and IR drop pass. Still missing: hold in shift mode at FF by
-1.2 ps on one endpoint (a scan input), and one data pin at 290.5 ps
-against 280 ps at SS. The other failures were bookkeeping: three pending
-rows that nothing failed under, removed since, and the record, which
-held r07's figures. With `signoff/pending` brought to r20 (commit
-4888027), the same results signed off with `--record` read
-`SIGNOFF OPEN`: 26 passed, open: slack and electrical (the record's
-section 10).
+This is release 1.0 of `poteau_memc`, and the design is **signed off**.
+Run r21 (`runs/r21_clean.rst`), a `make signoff` from an empty build
+folder, gave `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable), every one of the project's
+own checks passed, and it took 4 h 40 min from start to the end of those
+checks. `signoff run signoff/poteau_memc.toml --release` on the same
+results gave `SIGNOFF PASS poteau_memc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record compared, 17 of 17 figures). The run's stage inputs are those of commit
+f94ad15, and at the release commit every stage of that build folder is
+up to date (the record, section 9). `signoff/pending` is empty. The
+hand-off files and how to build them are listed in
+`doc/release_notes.rst`, and `doc/integration.rst` is the integration
+datasheet.
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.rst`) and the commit that made it.
-Run r20 ran the flow files of commit 7af35d6 (its record, section 1);
-its layout is the routed database with the eco stage's threshold swaps.
+Each figure names its run (`runs/runs.rst`). Run r21 ran the flow files
+of commit 21954da and the sign-off configuration of f94ad15 (its record,
+section 1).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, after routing | 941.18 ps, WNS >= 0 | +3.1 ps after 149 threshold swaps (-15.1 ps on 14 endpoints before them); TT +140.2, FF +210.4 ps; output ports met | r20 |
-| hold at TT and FF, both modes | met | functional: +2.6 ps at FF, +8.6 ps at TT, +17.5 ps at SS; shift: -1.2 ps at FF on one endpoint (scan_in[6]), +8.1 ps at TT | r20 |
-| setup at global route before detailed routing | within about 20 ps | +5.0 ps after repair, hold +5.7 ps, no slew miss | r20 |
-| register skew at SS after routing | about 50 ps | 63.4 ps spread at SS, 49.5 ps at FF (r18: 87.0 and 62.9 ps) | r20 |
-| mean insertion delay at SS | well below 480 ps | 395.8 ps at SS, 241.4 ps at FF | r20 |
-| port register skew | within 47.1 ps | 28.6 ps at SS, 20.7 ps at TT, 16.5 ps at FF | r20 |
-| clock pin slew | 60 ps | 59.8 ps at TT, none over | r20 |
-| router markers and shorts | none | none, route ended after 11 passes in 1 h 52 min | r20 |
-| data slew at SS | 280 ps | 1 pin over, 290.5 ps (3 before the eco stage's swaps); none at TT and FF | r20 |
-| port buffers | every signal port | sign-off check passes | r20 |
-| die area | at most 47,200 um2 | 47,193 um2 (257.04 x 183.60 um) | r20 |
+| core clock at SS, after routing | 941.18 ps, WNS >= 0 | +3.0 ps after 62 threshold swaps (-16.3 ps on 6 endpoints before them); TT +139.2, FF +210.7 ps; TNS 0 in every mode and corner | r21 |
+| hold at TT and FF, both modes | met | functional and shift alike: +0.4 ps at FF, +9.4 ps at TT, +18.4 ps at SS; TNS 0 | r21 |
+| setup at global route before detailed routing | within about 20 ps | +3.9 ps after repair, hold +7.5 ps (+6.7 ps with the scan ports free), no slew miss | r21 |
+| register skew at SS after routing | about 50 ps | 60.8 ps spread at SS, 47.4 ps at FF (r20: 63.4 and 49.5 ps) | r21 |
+| mean insertion delay at SS | well below 480 ps | 394.4 ps at SS, 240.5 ps at FF | r21 |
+| port register skew | within 47.1 ps | 29.0 ps at SS, 21.1 ps at TT, 16.7 ps at FF | r21 |
+| clock pin slew | 60 ps | 58.6 ps at TT, none over | r21 |
+| router markers and shorts | none | none, route ended after 8 passes in 1 h 48 min | r21 |
+| data slew at SS | 280 ps | none over, worst 250.4 ps | r21 |
+| port buffers | every signal port | sign-off check passes | r21 |
+| die area | at most 47,200 um2 | 47,193 um2 (257.04 x 183.60 um) | r21 |
 | outline aspect | 1.4 | 1.400 | r11, e76586a |
-| starting utilisation | 54% | 53.6% at floorplan; 57.3% in the final layout | r11, e76586a; r20 |
-| signal layers | M1 to M7 | M2 to M7 routed, M1 pins | r20 |
-| SLVT share | at most 32% | 18.8% in the final layout, with the eco stage's 149 swaps | r20 |
-| static IR drop per rail | at most 3% | VDD 0.49%, VSS 0.45% | r20 |
-| power, workload at TT | -- | 90.17 mW, SRAMs 68.25 mW, clock 6.51 mW | r20 |
-| placed cells | about 50,000 (estimate) | 100,224 placed cells in the final layout, 105,788 instances after global route, 88,545 synthesised | r20 |
-| `make signoff` from an empty build | at most 5 h | not shown: 3 h 48 min to the end of the detailed route; the eco stage then needed a whole-block route (about 2 h) for one slew pin, and was stopped | r20 |
-| CI | about 20 minutes | 26.3 minutes with synthesis cached (5 minutes at 4979a9f with the flow cached as well) | CI, 6d9b377 and 4979a9f |
+| starting utilisation | 54% | 53.6% at floorplan; 57.4% in the final layout | r11, e76586a; r21 |
+| signal layers | M1 to M7 | M2 to M7 routed, M1 pins | r21 |
+| SLVT share | at most 32% | 18.9% in the final layout | r21 |
+| static IR drop per rail | at most 3% | VDD 0.50%, VSS 0.45% | r21 |
+| power, workload at TT | -- | 90.17 mW, SRAMs 68.25 mW, clock 6.50 mW (estimates, SRAM models) | r21 |
+| placed cells | about 50,000 (estimate) | 100,531 placed cells in the final layout, of them 1,763 clock tree buffers, 999 dummy loads and 1,361 hold cells; 106,095 instances after global route, 88,545 synthesised | r21 |
+| `make signoff` from an empty build | at most 5 h | 4 h 40 min (09:04:52 to 13:44:49), eco stage kept the route | r21 |
+| CI | about 20 minutes | 31.6 minutes at the landing of 0129e52 (26.3 minutes with synthesis cached at 6d9b377) | CI |
 
 ## Throughput
 
 The bench figures come from `signoff run signoff/poteau_memc.toml --only
 lock,design,bench,coverage,mutants` in CI at commit e76586a, whose RTL is
 that of 5660f8f, and the frame-pair figures are derived from them at
-1.0625 GHz.
+1.0625 GHz. The sign-off run of r21 read the same workload figures
+(`block_cycles` 45, 79,927 cycles), and its stall run passed the bench.
 
 | Figure | Requirement | Measured |
 |---|---|---|
@@ -77,46 +70,30 @@ that of 5660f8f, and the frame-pair figures are derived from them at
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure and cause.
+Nothing fails sign-off, and `signoff/pending` is empty. The items below
+are aims not yet reached or weaknesses found in the runs.
 
-* Hold in shift mode at FF: -1.2 ps on one endpoint, `scan_in[6]`
-  through its port buffer to a scan input clocked 42 ps after the
-  input's reference register. The eco stage read hold with `scan_en`
-  free but the scan inputs held, so it did not see the path; since
-  58666d7 it frees them too, and on r20's database then reads -7.9 ps
-  there. The buffer is already RVT, so only a hold cell, and with it a
-  route, mends it.
-* One data pin over the slew limit at SS: the D pin of
-  `u_search.u_refine.g_lane[2].u_lane.u_stage_2.q[86]` at 290.5 ps
-  (r18: 291 ps). Its driver's swap to SLVT did not bring it under.
-* The eco stage: threshold swaps keep the route, but any repair that
-  moves a pin sends the stage into a whole-block route of about two
-  hours (r17: 2 h 5 min). A route of only the changed nets with the
-  other wires kept stopped on DRT-1231 (r11, r18) or, with the routed
-  nets' guides removed, still swept the whole die (1,010 violations at
-  30% of its first pass; r18's record, section 10). So `make signoff`
-  within 5 hours holds only when the route needs no such repair.
-* `make signoff` has not been shown within 5 hours: r20 reached the end
-  of its detailed route in 3 h 48 min; finish, GDS, views and sign-off
-  took about 35 minutes more on its database.
-* The detailed route spends its last passes at the shadow rows, whose
-  843 registers stand at 67% utilisation in 29 x 31 um (finding F5):
-  r20's last 84 violations lay there, and passes 6 to 8 took 31 minutes
-  on one or two threads.
-* Register skew after routing: 63.4 ps at SS and 49.5 ps at FF (aim
-  about 50 ps at SS); mean insertion 395.8 ps.
-* The integration datasheet's pin, supply, power and IR figures come
-  from r18; its clock, interface budget and view timing sections still
-  come from r07. `scripts/check_view_timing.py` reports on r20's views
-  since da315b3 (`runs/r20_view_timing.txt`); the datasheet has not yet
-  been brought to it.
+* Register skew after routing is 60.8 ps at SS and 47.4 ps at FF, against
+  an aim of about 50 ps at SS.
+* Hold at FF has +0.4 ps left on its worst path, from `u_fill` to an SRAM
+  data input, whose timing rests on the typical-only SRAM model.
+* Any eco repair that moves a pin still sends the eco stage into a
+  whole-block route of about two hours (r17: 2 h 5 min), because a route
+  of only the changed nets stopped on DRT-1231 (r11, r18, r20) or swept
+  the whole die. `make signoff` stays within 5 hours only while the
+  threshold swaps suffice, as they did in r21 (62 cells).
+* The detailed route spends its last passes at the shadow rows (finding
+  F5): r21's last 38 violations lay there, and passes 5 and 6 took
+  17.5 minutes on one or two threads.
+* The place stage's `optimize_mirroring` does not repeat exactly: from
+  the same database it mirrored 29,749 cells in r21 and 29,747 in r20,
+  so runs differ slightly from that stage on.
 * The pass-through band's tracks are not reserved;
   `scripts/report_band.py` reports their use (r17: 30.9% of the band's
-  M6 and 18.7% of its M4 track length for the 528 stage-to-stage paths,
-  391 ps of setup slack at their stage 2 registers).
+  M6 and 18.7% of its M4 track length for the 528 stage-to-stage paths).
 * `flow/clock_taps.tcl` walks a gate's clock tree twice in like ways
-  (`registers_below` and `regroup_gated_leaves`); they were left apart
-  so that r20's tree stage inputs stay those of its run.
+  (`registers_below` and `regroup_gated_leaves`).
+* CI takes about 30 minutes against the 20-minute aim (section Commands).
 
 ## Repository
 
@@ -205,15 +182,13 @@ at `ROUTE_CORES` (12), and results repeat exactly only at the same counts.
 Detailed routing and the eco route each need about 30 to 40 GB of memory,
 so nothing large should run beside them on a 48 GB machine.
 
-On the current flow the stages took, in run r20 (`make signoff` from an
-empty build folder): synthesis 3.9 min, global placement 25.8 min,
-detailed placement 4.7 min, clock tree 14.7 min, global route 63.4 min,
-detailed route 1 h 55 min (3 h 48 min to its end), then the eco stage's
-swaps about 7 min (estimated from its parts), finish and GDS 0.7 min, views 5.5 min and sign-off
-with the own checks 35.5 min, together about 4 h 37 min when the eco
-stage keeps the route. When it must route again, the whole-block route
-adds about 2 h (r17: the eco stage in 2 h 20 min), which r20 did not
-wait for.
+On the current flow the stages took, in run r21 (`make signoff` from an
+empty build folder): synthesis 3.4 min, global placement 24.5 min,
+detailed placement 4.9 min, clock tree 15.1 min, global route 72.3 min,
+detailed route 1 h 51 min (3 h 52 min to its end), the eco stage 6.9 min
+(threshold swaps, route kept), finish and GDS 0.7 min, views 5.7 min,
+sign-off 18 min and the own checks 16.6 min, 4 h 40 min in all. When the
+eco stage must route again, the whole-block route adds about 2 h.
 
 ## Status
 
