@@ -11,7 +11,8 @@ at the slow corner.
 
 ## Release 1.0
 
-This is release 1.0 of `poteau_memc`, and the design is **signed off**.
+This is release 1.0 of `poteau_memc`, the commit tagged `v1.0`, and the
+design is **signed off**.
 Run r21 (`runs/r21_clean.rst`), a `make signoff` from an empty build
 folder, gave `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record not applicable), every one of the project's
