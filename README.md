@@ -31,28 +31,28 @@ Each figure names its run (`runs/runs.rst`). Run r21 ran the flow files
 of commit 21954da and the sign-off configuration of f94ad15 (its record,
 section 1).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock at SS, after routing | 941.18 ps, WNS >= 0 | +3.0 ps after 62 threshold swaps (-16.3 ps on 6 endpoints before them); TT +139.2, FF +210.7 ps; TNS 0 in every mode and corner | r21 |
-| hold at TT and FF, both modes | met | functional and shift alike: +0.4 ps at FF, +9.4 ps at TT, +18.4 ps at SS; TNS 0 | r21 |
-| setup at global route before detailed routing | within about 20 ps | +3.9 ps after repair, hold +7.5 ps (+6.7 ps with the scan ports free), no slew miss | r21 |
-| register skew at SS after routing | about 50 ps | 60.8 ps spread at SS, 47.4 ps at FF (r20: 63.4 and 49.5 ps) | r21 |
-| mean insertion delay at SS | well below 480 ps | 394.4 ps at SS, 240.5 ps at FF | r21 |
-| port register skew | within 47.1 ps | 29.0 ps at SS, 21.1 ps at TT, 16.7 ps at FF | r21 |
-| clock pin slew | 60 ps | 58.6 ps at TT, none over | r21 |
-| router markers and shorts | none | none, route ended after 8 passes in 1 h 48 min | r21 |
-| data slew at SS | 280 ps | none over, worst 250.4 ps | r21 |
-| port buffers | every signal port | sign-off check passes | r21 |
-| die area | at most 47,200 um2 | 47,193 um2 (257.04 x 183.60 um) | r21 |
+| core clock at SS, after routing | 941.18 ps, WNS >= 0 | +3.0 ps after 62 threshold swaps (-16.3 ps on 6 endpoints before them); TT +139.2, FF +210.7 ps; TNS 0 in every mode and corner | r21, f94ad15 |
+| hold at TT and FF, both modes | met | functional and shift alike: +0.4 ps at FF, +9.4 ps at TT, +18.4 ps at SS; TNS 0 | r21, f94ad15 |
+| setup at global route before detailed routing | within about 20 ps | +3.9 ps after repair, hold +7.5 ps (+6.7 ps with the scan ports free), no slew miss | r21, f94ad15 |
+| register skew at SS after routing | about 50 ps | 60.8 ps spread at SS, 47.4 ps at FF (r20: 63.4 and 49.5 ps) | r21, f94ad15 |
+| mean insertion delay at SS | well below 480 ps | 394.4 ps at SS, 240.5 ps at FF | r21, f94ad15 |
+| port register skew | within 47.1 ps | 29.0 ps at SS, 21.1 ps at TT, 16.7 ps at FF | r21, f94ad15 |
+| clock pin slew | 60 ps | 58.6 ps at TT, none over | r21, f94ad15 |
+| router markers and shorts | none | none, route ended after 8 passes in 1 h 48 min | r21, f94ad15 |
+| data slew at SS | 280 ps | none over, worst 250.4 ps | r21, f94ad15 |
+| port buffers | every signal port | sign-off check passes | r21, f94ad15 |
+| die area | at most 47,200 um2 | 47,193 um2 (257.04 x 183.60 um) | r21, f94ad15 |
 | outline aspect | 1.4 | 1.400 | r11, e76586a |
-| starting utilisation | 54% | 53.6% at floorplan; 57.4% in the final layout | r11, e76586a; r21 |
-| signal layers | M1 to M7 | M2 to M7 routed, M1 pins | r21 |
-| SLVT share | at most 32% | 18.9% in the final layout | r21 |
-| static IR drop per rail | at most 3% | VDD 0.50%, VSS 0.45% | r21 |
-| power, workload at TT | -- | 90.17 mW, SRAMs 68.25 mW, clock 6.50 mW (estimates, SRAM models) | r21 |
-| placed cells | about 50,000 (estimate) | 100,531 placed cells in the final layout, of them 1,763 clock tree buffers, 999 dummy loads and 1,361 hold cells; 106,095 instances after global route, 88,545 synthesised | r21 |
-| `make signoff` from an empty build | at most 5 h | 4 h 40 min (09:04:52 to 13:44:49), eco stage kept the route | r21 |
-| CI | about 20 minutes | 31.6 minutes at the landing of 0129e52 (26.3 minutes with synthesis cached at 6d9b377) | CI |
+| starting utilisation | 54% | 53.6% at floorplan; 57.4% in the final layout | r11, e76586a; r21, f94ad15 |
+| signal layers | M1 to M7 | M2 to M7 routed, M1 pins | r21, f94ad15 |
+| SLVT share | at most 32% | 18.9% in the final layout | r21, f94ad15 |
+| static IR drop per rail | at most 3% | VDD 0.50%, VSS 0.45% | r21, f94ad15 |
+| power, workload at TT | -- | 90.17 mW, SRAMs 68.25 mW, clock 6.50 mW (estimates, SRAM models) | r21, f94ad15 |
+| placed cells | about 50,000 (estimate) | 100,531 placed cells in the final layout, of them 1,763 clock tree buffers, 999 dummy loads and 1,361 hold cells; 106,095 instances after global route, 88,545 synthesised | r21, f94ad15 |
+| `make signoff` from an empty build | at most 5 h | 4 h 40 min (09:04:52 to 13:44:49), eco stage kept the route | r21, f94ad15 |
+| CI | about 20 minutes | 31.6 minutes at the landing of 0129e52 (26.3 minutes with synthesis cached at 6d9b377) | CI, 0129e52 and 6d9b377 |
 
 ## Throughput
 
