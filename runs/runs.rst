@@ -51,7 +51,13 @@ stage's whole-block route; its figures are the sign-off of the routed
 database with the eco stage's threshold swaps, and its hold is the worst
 of SS, TT and FF in both modes (shift mode at FF). Run r21 ran ``make
 signoff`` from an empty build folder on the flow of 21954da to its end
-(record ``runs/r21_clean.rst``), with ``SIGNOFF PASS``.
+(record ``runs/r21_clean.rst``), with ``SIGNOFF PASS``. Its checkout
+started at 0129e52 and took 21954da before the global route and f94ad15
+before sign-off, so r21 is not one run of one commit. Run r22 is a
+``make signoff`` from a new checkout of the release commit c718b35 with an
+empty build folder, on another machine of the same kind with nothing else
+running. It has no record of its own, and its figures are in the
+section that follows the table.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -81,4 +87,44 @@ r18    8d7b66c (r14e)  sign-off, route  -25.4     -481       +2.7 FF     0      
 r19    5227cb7 (r14e)  global route     +4.1      0          -1.0 FF     0         --         --
 r20    7af35d6         sign-off, route  +3.1      0          -1.2 FF     0         0 + 0      14,107
 r21    21954da         sign-off, PASS   +3.0      0          +0.4 FF     0         0 + 0      14,155
+r22    c718b35         sign-off, PASS   +4.1      0          +2.4 FF     0         0 + 0      --
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
+
+Run r22
+=======
+
+Run r22 took 6 h 05 min 46 s (14:24:56 to 20:30:42) and ended with exit
+0 and ``SIGNOFF PASS poteau_memc: 27 passed``. The lock check was not
+applicable, because that checkout had no locked limits beside it. Every
+own check passed. Its stage times are listed below against r21's.
+
+=========  ========  ========
+Stage      r21 (s)   r22 (s)
+=========  ========  ========
+synth      206       224
+gpl        1,471     1,948
+place      296       380
+cts        905       1,197
+grt        4,337     5,451
+route      6,670     8,798
+eco        411       629
+finish     26        42
+gds        17        24
+views      339       490
+=========  ========  ========
+
+The global placement, clock tree and global route took 25 to 33% longer
+than in r21, so machines of one kind differ by that much. The route took
+12 passes against r21's 8 (36,852 violations after the first, 0 after the
+last, 38.9 GB peak) on a layout that differs from r21's from the place
+stage on. The eco stage swapped 110 cells to SLVT and kept the route.
+Sign-off and the own checks took about 45 minutes.
+
+The margins held. Setup at SS was -11.0 ps before the eco stage's swaps
+and +4.1 ps after them (TT +142.4, FF +213.6 ps; shift at SS +4,086.0
+ps). Hold was +18.3, +8.4 and +2.4 ps at SS, TT and FF in both modes.
+Register skew was 60.2 ps at SS and 43.2 ps at FF, mean insertion 396.1
+and 241.6 ps, SRAM lead 49.2 and 32.1 ps, port skew 28.1 ps and clock pin
+slew 59.2 ps. IR drop was 0.50% on VDD, power 90.18 mW, 100,513 placed
+cells, utilisation 57.4% and SLVT share 18.8%, with no router marker and
+no DRC fault.
