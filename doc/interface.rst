@@ -16,6 +16,10 @@ but the register port run on ``core_clk``. This document gives what is seen
 at the ports and registers. The function behind them is given in the
 Poteau-MEMC block specification.
 
+This edition describes release 1.1. It differs from release 1.0 only in
+STATUS bit 1 (``size_invalid``), which reads 0 in release 1.0. The
+differences are marked "(1.1)" in sections 4.2 and 4.3.
+
 2 Ports
 =======
 
@@ -150,8 +154,9 @@ Address  Name        Type  Reset         Fields
 0x04     FRAME_SIZE  RW    0x00B40140    8:0 width_blocks; 23:16 height_blocks
 0x08     PENALTY     RW    0x00000020    9:0 SAD penalty of update candidates
 0x0C     SEED        RW    0x0000ACE1    15:0 LFSR seed
-0x10     STATUS      RO    0x00000000    0 frame pair active; 31:16 frame pairs
-                                         completed, wrapping at 65,536
+0x10     STATUS      RO    0x00000000    0 frame pair active; 1 size_invalid (1.1);
+                                         31:16 frame pairs completed, wrapping at
+                                         65,536
 =======  ==========  ====  ============  ==========================================
 
 width_blocks must be a multiple of 4 from 32 to 320 and height_blocks lie
@@ -159,6 +164,20 @@ from 2 to 180. Other values give undefined output but never stop the block.
 Bits outside the listed fields read 0 and ignore writes. STATUS bit 0 is set
 from the first beat of a frame pair to the end of its last slot, and the
 count advances at that end.
+
+(1.1) STATUS bit 1 (``size_invalid``) reads 0 while FRAME_SIZE holds a
+legal size, a width_blocks that is a multiple of 4 from 32 to 320 and a
+height_blocks from 2 to 180 (all four bounds included), and 1 otherwise. It
+is derived from FRAME_SIZE alone, has no effect on processing and is
+cleared with FRAME_SIZE by a core reset, since the reset value 320 x 180 is
+legal. The core performs each access in one ``core_clk`` cycle. A
+FRAME_SIZE write performed in cycle N loads the register at the end of that
+cycle, and a STATUS read performed in cycle N + 1 or later returns bit 1 of
+the new value. Because the next access starts only after ``reg_ack`` of the
+write has risen and fallen, a STATUS read issued after a FRAME_SIZE write
+returns the bit of the value that FRAME_SIZE then holds: the value written,
+unless a later write or a core reset came between them (section 4.3). The
+earliest such read is performed about 40 core cycles after the write.
 
 4.3 Requests that meet
 ----------------------
@@ -175,6 +194,10 @@ frame pair                                        the frame pair in flight keeps
                                                   ones
 write performed in the same core cycle as the     the frame pair takes the old value
 first beat of a frame pair
+(1.1) read of STATUS after a write to FRAME_SIZE  bit 1 describes the value written, during a
+                                                  frame pair as well; it can then differ from
+                                                  the size that the frame pair in flight uses,
+                                                  which keeps the value it sampled
 read of STATUS as a frame pair ends               returns the value before or after the end, as
                                                   the core cycle of the access falls
 core reset during an access                       the access waits; it is performed (again, if it
