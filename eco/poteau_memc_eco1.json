@@ -48,8 +48,7 @@
             "+test=reset_both +seed=3",
             "+test=reset_xfer",
             "+test=reset_held",
-            "+test=regs",
-            "+test=size_status"
+            "+test=regs"
         ]
     },
     "spec": "doc/specification.rst",

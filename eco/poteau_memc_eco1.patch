@@ -26,11 +26,10 @@
      end
 --- a/tb/poteau_memc_tb.sv
 +++ b/tb/poteau_memc_tb.sv
-@@ -956,6 +956,72 @@ module poteau_memc_tb;
-                          core_reset_assert_time, core_reset_release_time, ack_time);
+@@ -957,6 +957,72 @@
      endfunction
  
-+    // ==================================================================
+     // ==================================================================
 +    // Frame size flag
 +    // ==================================================================
 +
@@ -96,14 +95,15 @@
 +        register_check(ADDR_SEED, seed, MASK_SEED);
 +    endtask
 +
-     // ==================================================================
++    // ==================================================================
      // Tests
      // ==================================================================
-@@ -1402,6 +1468,91 @@ module poteau_memc_tb;
+ 
+@@ -1402,6 +1468,96 @@
          check_reset_values();
      endtask
  
-+    task automatic test_size_status();
++    task automatic test_size_status(input bit after_regs);
 +        int          width_values  [11] = '{0, 28, 31, 32, 33, 34, 35, 316, 320, 324, 511};
 +        int          height_values [6]  = '{0, 1, 2, 180, 181, 255};
 +        int          legal_widths  [3]  = '{32, 160, 320};
@@ -113,8 +113,13 @@
 +        logic [31:0] sweep_seed;
 +        logic [31:0] last_size;
 +        logic [31:0] value;
-+        load_case("small");
-+        initial_reset();
++        if (after_regs) begin
++            pulse_core_reset(CORE_RESET_MIN);
++            wait_core_cycles(8);
++        end else begin
++            load_case("small");
++            initial_reset();
++        end
 +        check_reset_values();
 +
 +        // PENALTY and SEED away from their reset values
@@ -191,19 +196,28 @@
      // ==================================================================
      // Main
      // ==================================================================
-@@ -1502,6 +1653,7 @@ module poteau_memc_tb;
+@@ -1501,7 +1657,8 @@
+             "reset_both":        watchdog_cycles = 30000;
              "reset_xfer":        watchdog_cycles = 60000;
              "reset_held":        watchdog_cycles = 40000;
-             "regs":              watchdog_cycles = 80000;
+-            "regs":              watchdog_cycles = 80000;
++            "regs":              watchdog_cycles = 140000;
 +            "size_status":       watchdog_cycles = 60000;
              default: begin
                  report_error($sformatf("unknown test '%s'", test_name));
                  finish_run();
-@@ -1524,6 +1676,7 @@ module poteau_memc_tb;
+@@ -1523,7 +1680,13 @@
+             "reset_both":        test_reset_both();
              "reset_xfer":        test_reset_xfer();
              "reset_held":        test_reset_held();
-             "regs":              test_regs();
-+            "size_status":       test_size_status();
+-            "regs":              test_regs();
++            // Sign-off takes at most 12 runs, so the regs run goes on
++            // into the size flag's checks after its own.
++            "regs": begin
++                test_regs();
++                test_size_status(1);
++            end
++            "size_status":       test_size_status(0);
              default:             ;
          endcase
  
