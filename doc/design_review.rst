@@ -671,3 +671,133 @@ findings below came from those reads, not from a reviewer.
        and that path read +42.0 ps. r21: 20 cells on 23 input endpoints
        at global route; after routing ``scan_in`` hold +11.7 ps at FF and
        the eco stage's hold figure equal to sign-off's (+0.4 ps). Closed.
+
+6 Release 1.1
+=============
+
+6.1 Findings of the review of release 1.0
+-----------------------------------------
+
+Release 1.0 was read again after its hand-off. Its findings are listed
+below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The README and the release notes named "the commit tagged v1.0",
+       but the repository carries no tag.
+     - minor
+     - Each release is named by its commit hash. Release 1.0 is c718b35.
+     - README and ``doc/release_notes.rst``.
+   * - E2
+     - Run r21 started at 0129e52 and took 21954da before the global route
+       and f94ad15 before sign-off, so it was not one run of one commit. A
+       ``make signoff`` from a new checkout of c718b35 on another machine
+       of the same kind took 6 h 05 min against r21's 4 h 40 min.
+     - moderate
+     - That run is entered as r22 with its stage times and figures. The
+       ECO's run-time aim is set from it.
+     - ``runs/runs.rst``, run r22.
+   * - E3
+     - The margins are thin. Setup at SS is +3.0 ps after 62 threshold
+       swaps, hold at FF +0.4 ps into an SRAM data input on the
+       typical-only model, and the place stage does not repeat exactly.
+     - moderate
+     - No change to the flow, since r22 closed again from the same flow
+       (setup +4.1 ps, hold +2.4 ps). The ECO states what it costs of each
+       margin.
+     - r22; the ECO run's before-and-after table.
+   * - E4
+     - Any eco repair that moves a pin sends the eco stage into a
+       whole-block route of about two hours, and the ECO of release 1.1
+       needs a route of the changed nets alone.
+     - serious
+     - See section 6.3.
+     - See section 6.3.
+   * - E5
+     - Open aims: register skew 60.8 ps at SS against about 50 ps (C1),
+       the pass-through band's tracks not reserved (C5), CI 31.6 minutes
+       against 20 (C11).
+     - minor
+     - None in this release. The README keeps them listed.
+     - README, open items.
+
+6.2 Review of the ECO plan
+--------------------------
+
+Before the first ECO run, the requirements, the interface change and the
+ECO plan (the cone, its placement and route, the frozen table) were read
+by a reviewer who had not written them, against the synthesised netlists
+of both releases. The faults it showed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A structural comparison of the two netlists flags 106 changed
+       register inputs and the output port ``reg_ack``, because ABC maps
+       the whole ``memc_regs`` unit again with other cells. The patch
+       would stop on the port, or replace 1.0's sized and swapped cones of
+       the handshake and the clock-gate enables with unrepaired ones.
+     - serious
+     - Cones that differ in structure are compared by function, over all
+       values where they read at most 20 leaves, and only those that
+       differ are copied. ``eco/eco1_expected.txt`` names the register
+       inputs that the change must alter, and the stage stops on any
+       other set.
+     - Cone report: 106 restructured, 105 equal over all values, one
+       changed (``u_regs.u_read_data.q[1]`` D, 33 cells). The script
+       fails on the 1.1 netlist against itself and on a wrong expected
+       list.
+   * - P2
+     - The database escapes the brackets of bus bits in instance names
+       (``q\[1\]``), so a lookup by the netlist's name finds no register.
+     - serious
+     - Names are matched with the backslashes removed.
+     - Every leaf and endpoint of the ECO run is found.
+   * - P3
+     - ``make -j 2`` of the two levels without ``-k``: an ECO that fails
+       early stops release 1.0's sign-off from starting.
+     - moderate
+     - ``make signoff`` runs the two levels with ``-k``.
+     - Not run with a failing ECO.
+   * - P7
+     - Off-by-one mutants at 31 and 321 behave exactly like the bounds 32
+       and 320, because neither value is a multiple of 4, so no test can
+       catch them.
+     - minor
+     - Only faults that a test can catch are planted: bounds moved to 28
+       and 324 for the width, 1 and 181 for the height, the multiple-of-4
+       test dropped, the bit held at 0 and the bit taken from PENALTY.
+     - ``eco/check_size_mutants.sh``: 7 of 7 caught.
+   * - P8
+     - The interface text said that every STATUS read after a FRAME_SIZE
+       write returns the bit of the value written, which a core reset in
+       between makes false.
+     - minor
+     - The text names the value that FRAME_SIZE holds at the read, and
+       the cases of a later write or a core reset.
+     - ``size_status``: a core reset after an illegal write, and a cfg
+       reset.
+   * - P9
+     - The plan had no CI part, and in CI the 1.1 synthesis rebuilt the
+       patched copy of the sources while other jobs read it.
+     - minor
+     - CI runs the 1.1 function checks, the size-flag mutants, the
+       four-state simulation of the 1.1 RTL and the 1.1 synthesis with
+       ``signoff run --early`` on its netlist. The copy is replaced only
+       when its content changed.
+     - CI at landing.

@@ -91,6 +91,25 @@ start bench_assert "bench with assertions" scripts/run_bench_assert.sh $out/benc
 start xcheck "four-state reset simulation" env XCHECK_WORK=$out/xcheck scripts/xcheck_sim.sh
 
 # ======================================================================
+# Release 1.1, beside the flow
+# ======================================================================
+
+# The patched copy of the sources is made first, since every 1.1 job
+# reads it. Its layout comes from a routed 1.0 database, so CI checks it
+# as far as its synthesised netlist.
+step "release 1.1 sources"
+make eco1-src
+start signoff_function_eco1 "sign-off of 1.1: lock, design, bench, coverage, mutants" \
+    signoff run signoff/poteau_memc_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out $out/signoff_function_eco1
+start size_mutants "1.1 STATUS bit 1 mutants" eco/check_size_mutants.sh eco/poteau_memc_eco1.json $out/size_mutants
+start xcheck_eco1 "four-state reset simulation of 1.1" \
+    env XCHECK_WORK=$out/xcheck_eco1 scripts/xcheck_sim.sh build/eco1/src/rtl/*.v
+start eco1_early "1.1 synthesis and early sign-off on its netlist" bash -c \
+    "make eco1-synth && signoff run signoff/poteau_memc_eco1.toml --early \
+     build/flow/results/asap7/poteau_memc/eco1/1_synth.v -j 4 --out $out/signoff_early_eco1"
+
+# ======================================================================
 # Flow through global placement
 # ======================================================================
 
@@ -131,6 +150,10 @@ verdict model
 verdict bench_assert
 verdict xcheck
 verdict signoff_function
+verdict signoff_function_eco1
+verdict size_mutants
+verdict xcheck_eco1
+verdict eco1_early
 trap - EXIT
 
 if [ ${#failed[@]} -ne 0 ]; then

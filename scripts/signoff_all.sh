@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------------
 
 # Every check runs even when an earlier one failed, and the script fails
-# at the end when any of them failed or could not run. For trials on
-# other results, FINAL_NETLIST, FINAL_DB and OWN_OUT replace the inputs
-# and the output folder, and SIGNOFF_ONLY and SIGNOFF_OUT are passed to
-# the sign-off command as --only and --out. The run writes its figures
-# to runs/signoff.csv (--record) unless SIGNOFF_RECORD is 0.
+# at the end when any of them failed or could not run. SIGNOFF_LEVEL
+# picks release 1.0 (base, the default) or the ECO of release 1.1
+# (eco1). For trials on other results, FINAL_NETLIST, FINAL_DB and
+# OWN_OUT replace the inputs and the output folder, and SIGNOFF_ONLY and
+# SIGNOFF_OUT are passed to the sign-off command as --only and --out.
+# The run writes its figures to runs/signoff.csv (--record) unless
+# SIGNOFF_RECORD is 0.
 
 set -uo pipefail
 
@@ -16,11 +18,33 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-results=build/flow/results/asap7/poteau_memc/base
+level=${SIGNOFF_LEVEL:-base}
+case $level in
+    base)
+        config=signoff/poteau_memc.toml
+        name=poteau_memc
+        views=build/views
+        own_default=build/signoff_own
+        rtl_files=()
+        ;;
+    eco1)
+        config=signoff/poteau_memc_eco1.toml
+        name=poteau_memc_eco1
+        views=build/views_eco1
+        own_default=build/signoff_own_eco1
+        rtl_files=(build/eco1/src/rtl/*.v)
+        ;;
+    *)
+        echo "signoff_all: unknown level $level" >&2
+        exit 2
+        ;;
+esac
+
+results=build/flow/results/asap7/poteau_memc/$level
 netlist=${FINAL_NETLIST:-$results/6_final.v}
 database=${FINAL_DB:-$results/6_final.odb}
-out=${OWN_OUT:-build/signoff_own}
-signoff_out=${SIGNOFF_OUT:-build/signoff/poteau_memc}
+out=${OWN_OUT:-$own_default}
+signoff_out=${SIGNOFF_OUT:-build/signoff/$name}
 summary=$out/summary.txt
 mkdir -p "$out"
 rm -f "$summary"
@@ -59,20 +83,16 @@ record() {
 # Sign-off
 # ======================================================================
 
-# Exit 0 is SIGNOFF PASS, OPEN (every miss pending) or PARTIAL.
-step "sign-off"
+# The sign-off run goes beside the own checks, and its verdict is read
+# at the end. Exit 0 is SIGNOFF PASS, OPEN (every miss pending) or
+# PARTIAL.
+step "sign-off of $config, beside the own checks"
 signoff_args=()
 [ -z "${SIGNOFF_ONLY:-}" ] || signoff_args+=(--only "$SIGNOFF_ONLY")
 [ -z "${SIGNOFF_OUT:-}" ] || signoff_args+=(--out "$SIGNOFF_OUT")
 [ "${SIGNOFF_RECORD:-1}" = 0 ] || signoff_args+=(--record)
-signoff run signoff/poteau_memc.toml "${signoff_args[@]}" 2>&1 | tee "$out/signoff.log"
-status=${PIPESTATUS[0]}
-verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff.log" | tail -n 1 \
-    | sed -E 's/^(SIGNOFF [A-Z]+) [^:]*: /\1, /; s/; not run: .*//')
-if [ "$status" -eq 0 ] && ! [[ $verdict =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]; then
-    status=1
-fi
-record signoff "$verdict"
+signoff run "$config" "${signoff_args[@]}" >"$out/signoff.log" 2>&1 &
+signoff_pid=$!
 
 # ======================================================================
 # Scan and reset
@@ -99,7 +119,7 @@ fi
 record scan_shift_selftest "$figure"
 
 step "four-state reset simulation"
-run xcheck env XCHECK_WORK="$out/xcheck" scripts/xcheck_sim.sh
+run xcheck env XCHECK_WORK="$out/xcheck" scripts/xcheck_sim.sh "${rtl_files[@]}"
 record xcheck "$(sed -n 's/^xcheck_tb: \(no unknown control output.*\)/\1/p' "$out/xcheck.log")"
 
 # ======================================================================
@@ -127,7 +147,7 @@ declare -A views_tag=([slow]=ss [fast]=ff)
 declare -A signoff_corner=([slow]=SS [fast]=FF)
 extracted=$out/poteau_memc.spef
 for corner in slow fast; do
-    for candidate in "build/views/poteau_memc_${views_tag[$corner]}.spef" \
+    for candidate in "$views/poteau_memc_${views_tag[$corner]}.spef" \
                      "$signoff_out/parasitics/${signoff_corner[$corner]}.spef"; do
         if [ -z "${spef_of[$corner]}" ] && [ -s "$candidate" ] && [ "$candidate" -nt "$database" ]; then
             spef_of[$corner]=$candidate
@@ -174,8 +194,43 @@ for corner in slow fast; do
 done
 
 # ======================================================================
+# ECO stage time
+# ======================================================================
+
+# The specification's aim for the ECO is one hour from 1.0's database to
+# 1.1's views, read from the last entry of each stage in the flow's log.
+if [ "$level" = eco1 ]; then
+    step "ECO stage time"
+    times=build/flow/logs/asap7/poteau_memc/eco1/times.txt
+    status=0
+    figure=$(awk '{ last[$1] = $2 }
+                  END { if (("eco1" in last) && ("finish" in last) && ("gds" in last) && ("views" in last)) {
+                            total = last["eco1"] + last["finish"] + last["gds"] + last["views"]
+                            printf "%.0f s: eco1 %.0f, finish %.0f, gds %.0f, views %.0f (aim 3600 s)",
+                                total, last["eco1"], last["finish"], last["gds"], last["views"] } }' \
+        "$times" 2>/dev/null)
+    total=${figure%% s:*}
+    if [ -z "$figure" ] || [ "$total" -gt 3600 ]; then
+        status=1
+    fi
+    echo "${figure:-no complete stage times in $times}" >"$out/eco_time.log"
+    record eco_time "$figure"
+fi
+
+# ======================================================================
 # Verdict
 # ======================================================================
+
+step "sign-off verdict"
+status=0
+wait "$signoff_pid" || status=$?
+cat "$out/signoff.log"
+verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff.log" | tail -n 1 \
+    | sed -E 's/^(SIGNOFF [A-Z]+) [^:]*: /\1, /; s/; not run: .*//')
+if [ "$status" -eq 0 ] && ! [[ $verdict =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]; then
+    status=1
+fi
+record signoff "$verdict"
 
 step "summary ($summary)"
 cat "$summary"
