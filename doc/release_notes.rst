@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
-.. release_notes.rst   Release notes of poteau_memc 1.0
+.. release_notes.rst   Release notes of poteau_memc
 .. ----------------------------------------------------------------------
 
-=================================
-Poteau-MEMC release 1.0 notes
-=================================
+=============================
+Poteau-MEMC release notes
+=============================
 
 1 Release
 =========
@@ -13,9 +13,10 @@ Release 1.0 hands off ``poteau_memc``, the motion-extrapolation engine of
 the display controller, as a flat ASAP7 hard macro of 257.04 x 183.60 um
 with nine SRAM macros. It is signed off by run r21 (record
 ``runs/r21_clean.rst``), a ``make signoff`` from an empty build folder
-whose stage inputs are those of commit f94ad15. The release commit, tagged
-``v1.0``, changes documents only beyond it, and every stage of r21's build folder
-is up to date at that commit. Every figure of the integration datasheet
+whose stage inputs are those of commit f94ad15. The release commit is
+c718b35 (the repository carries no tags). It changes documents only
+beyond f94ad15, and every stage of r21's build folder is up to date at
+that commit. Every figure of the integration datasheet
 that was measured again names r21.
 
 2 Hand-off files

@@ -43,6 +43,11 @@ The RTL that this specification describes is frozen. A later change to it
 needs a reason from a timing or layout report, a review finding or a
 failing test.
 
+This edition describes release 1.1. It differs from release 1.0 only in
+STATUS bit 1, which flags a FRAME_SIZE outside the legal range (section
+6), and it is made as a functional ECO on the routed layout of 1.0
+(section 12). The parts that differ are marked "(1.1)".
+
 2 Function
 ==========
 
@@ -447,6 +452,13 @@ the first beat of a frame pair, so a write during a frame pair takes effect
 at the next one. The register file is clocked only on its own write
 strobes, not on the global enable, so that accesses complete while the
 streams are stalled.
+
+(1.1) STATUS bit 1 (``size_invalid``) is decoded from the FRAME_SIZE
+register by a comparator in front of the read multiplexer, so it adds no
+register, port, clock or clock gate. The read data register already holds
+bit 1 for the other words (bit 1 of ID is set), and it samples the decoded
+bit in the core cycle of the access, like every other field. The bit has
+no effect on processing.
 
 7 Ports
 =======

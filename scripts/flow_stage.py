@@ -139,7 +139,7 @@ def eco1_commands():
               f"ECO1_NETS={RESULTS / 'eco1_nets.txt'}", f"ECO1_PATCHED={RESULTS / '5_3_eco1_patch.odb'}"]
     route = [f"ECO_ROUTE_IN={RESULTS / '5_3_eco1_patch.odb'}", f"ECO_ROUTE_NETS={RESULTS / 'eco1_nets.txt'}",
              f"ECO_ROUTE_OUT={RESULTS / '5_3_eco.odb'}", f"ECO_ROUTE_WORK={RESULTS / 'eco1_route'}",
-             f"ECO_ROUTE_THREADS={ROUTE_CORES}"]
+             f"ECO_ROUTE_THREADS={ROUTE_CORES}", "ECO_ROUTE_LAYERS=M2-M7", f"ECO_ROUTE_END_ITER={ROUTE_END_ITER}"]
     return [
         [sys.executable, str(ROOT / "eco" / "eco1_cones.py"), "--old", str(BASE_RESULTS / "1_synth.v"),
          "--new", str(RESULTS / "1_synth.v"), "--libs", *SLOW_LIBS, *MACRO_LIBS,
@@ -148,7 +148,7 @@ def eco1_commands():
         ["env", *places, "openroad", "-exit", "-no_splash", "-threads", NUM_CORES,
          str(ROOT / "eco" / "eco1_patch.tcl")],
         ["env", *route, "openroad", "-exit", "-no_splash", "-threads", ROUTE_CORES,
-         str(ROOT / "eco" / "eco1_route.tcl")],
+         str(ROOT / "eco" / "eco_route_nets.tcl")],
         extract_command("5_3_eco.odb", "5_3_eco.spef"),
         *[["env", f"ECO1_FIGURES_DB={database}", f"ECO1_FIGURES_SPEF={spef}", f"ECO1_FIGURES_OUT={figures}",
            f"ECO1_CONES={RESULTS / 'eco1_cones.tcl'}",
@@ -269,8 +269,9 @@ STAGES = {
     "eco1": {
         "inputs": lambda: [BASE_RESULTS / "5_3_eco.odb", BASE_RESULTS / "5_3_eco.spef", BASE_RESULTS / "1_synth.v",
                            RESULTS / "1_synth.v", "eco/eco1_cones.py", "eco/eco1_expected.txt",
-                           "eco/eco1_patch.tcl", "eco/eco1_route.tcl",
-                           "eco/eco1_report.tcl", "flow/platform.tcl", "flow/corners.tcl",
+                           "eco/eco1_patch.tcl", "eco/eco_route_nets.tcl", "eco/eco_route_round.tcl",
+                           "eco/eco_route_hold.py", "eco/eco_route_splice.py", "eco/eco_route_wires.py",
+                           "eco/eco_route_drc.tcl", "eco/eco1_report.tcl", "flow/platform.tcl", "flow/corners.tcl",
                            "scripts/extract_spef.tcl"],
         "settings": lambda: [NUM_CORES, ROUTE_CORES],
         "outputs": ["5_3_eco.odb"],

@@ -25,8 +25,34 @@ gds   = "build/flow/results/asap7/poteau_memc/eco1/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/poteau_memc/base/5_3_eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 adds STATUS bit 1 as a functional ECO on the routed 1.0 layout"
+except = ["u_regs._600_", "u_regs._601_", "u_regs._602_", "u_regs._603_"]
+reason = """release 1.1 adds STATUS bit 1 as a functional ECO on the routed 1.0 layout; \
+the four excepted gates formed 1.0's cone of u_read_data.q[1] D alone and drive nothing once \
+the new cone is connected, so the ECO removes them"""
+
+# The ECO's own targets: the 33 cells of the new cone, no start cell
+# moved or resized, and well under 1% of the block's 103,000 nets routed
+# again. Its stage time, at most one hour from 1.0's database to 1.1's
+# views, is an own check of make signoff (eco_time).
+[[goal]]
+figure = "cells_added"
+max    = 40
+
+[[goal]]
+figure = "cells_removed"
+max    = 10
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 200
 
 # ======================================================================
 # Macros

@@ -1,0 +1,169 @@
+# ----------------------------------------------------------------------
+# eco_route_round.tcl  One routing round on the scratch database
+# ----------------------------------------------------------------------
+
+proc fail { message } {
+    puts "\[ERROR ECO\] $message"
+    exit 1
+}
+
+proc read_lines { path } {
+    set lines {}
+    if { [file exists $path] } {
+        set stream [open $path]
+        foreach line [split [read $stream] "\n"] {
+            if { [string trim $line] ne "" } {
+                lappend lines [string trim $line]
+            }
+        }
+        close $stream
+    }
+    return $lines
+}
+
+proc write_blocking_nets { nets } {
+    set nets [lsort -unique $nets]
+    set stream [open $::work/blocking_nets.txt w]
+    puts $stream [join $nets "\n"]
+    close $stream
+    if { [llength $nets] > 0 } {
+        puts "\[ERROR ECO\] held nets in the way: $nets\
+                    (also in $::work/blocking_nets.txt)"
+    }
+}
+
+set work $::env(ECO_ROUTE_WORK)
+read_db $::env(ECO_ROUND_IN)
+set_thread_count $::env(ECO_ROUTE_THREADS)
+
+# The database does not keep the flow's layer range
+if { ![info exists ::env(ECO_ROUTE_LAYERS)] } {
+    fail "ECO_ROUTE_LAYERS is not set"
+}
+set_routing_layers -signal $::env(ECO_ROUTE_LAYERS)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ======================================================================
+# Repairs from the previous round
+# ======================================================================
+
+# A marker becomes an obstruction on its layer, grown by ECO_ROUND_BLOAT
+# track pitches.
+foreach line [read_lines $work/round_obstructions.txt] {
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    set bloat [expr { $::env(ECO_ROUND_BLOAT) * [$layer getPitch] }]
+    odb::dbObstruction_create $block $layer [expr { $x1 - $bloat }] \
+        [expr { $y1 - $bloat }] [expr { $x2 + $bloat }] [expr { $y2 + $bloat }]
+}
+foreach name [read_lines $work/round_reroute.txt] {
+    set net [$block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# ======================================================================
+# Pin access
+# ======================================================================
+
+# A listed pin without an access point would stop the detailed router with
+# DRT-1231, so it is caught here, with the held nets whose wires cross the
+# pin's cell.  Adding those nets to ECO_ROUTE_NETS lets the router move them.
+set start [clock milliseconds]
+pin_access
+set blocked {}
+set blocking {}
+foreach name [read_lines $::env(ECO_ROUTE_NETS)] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if { [[$iterm getMTerm] getSigType] in {POWER GROUND} ||
+                  [llength [$iterm getPrefAccessPoints]] > 0 } {
+            continue
+        }
+        lappend blocked [$iterm getName]
+        set cell [[$iterm getInst] getBBox]
+        foreach net [$block getNets] {
+            set swire [$net getFirstSWire]
+            if { $swire eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+                continue
+            }
+            foreach sbox [$swire getWires] {
+                if { [$sbox xMin] <= [$cell xMax] && [$sbox xMax] >= [$cell xMin] &&
+                          [$sbox yMin] <= [$cell yMax] && [$sbox yMax] >= [$cell yMin] } {
+                    lappend blocking [$net getName]
+                    break
+                }
+            }
+        }
+    }
+}
+if { [llength $blocked] > 0 } {
+    puts "\[ERROR ECO\] listed pins without access point: $blocked"
+    write_blocking_nets $blocking
+    fail "routing failed"
+}
+puts [format "\[INFO ECO\] access %8.1f s" \
+                [expr { ([clock milliseconds] - $start) / 1000.0 }]]
+
+# ======================================================================
+# Route
+# ======================================================================
+
+# Held wires take most of the global routing capacity around the change, so
+# overflow is allowed and the detailed router is the judge.
+set start [clock milliseconds]
+global_route -allow_congestion -verbose \
+    -congestion_report_file $work/congestion.rpt
+puts [format "\[INFO ECO\] groute %8.1f s" \
+                [expr { ([clock milliseconds] - $start) / 1000.0 }]]
+
+set end_iteration {}
+if { [info exists ::env(ECO_ROUTE_END_ITER)] } {
+    set end_iteration [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+}
+set start [clock milliseconds]
+set routed [expr { ![catch { detailed_route -output_drc $work/route_drc.rpt \
+                                                              -verbose 1 {*}$end_iteration } message] }]
+puts [format "\[INFO ECO\] droute %8.1f s" \
+                [expr { ([clock milliseconds] - $start) / 1000.0 }]]
+
+# Held nets named by the remaining violations are the ones to add to
+# ECO_ROUTE_NETS, so that the router may move their wires.
+if { !$routed } {
+    fail "detailed_route stopped: $message"
+}
+set violations [drt::detailed_route_num_drvs]
+if { $violations != 0 } {
+    puts "\[ERROR ECO\] $violations router violations remain after the last\
+                pass, see $work/route_drc.rpt"
+    set blocking {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} \
+                                                    [join [read_lines $work/route_drc.rpt] "\n"]] {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && [$net isSpecial] &&
+                  [$net getSigType] ni {POWER GROUND} } {
+            lappend blocking $name
+        }
+    }
+    write_blocking_nets $blocking
+    fail "routing failed"
+}
+
+# ======================================================================
+# Antennas and write
+# ======================================================================
+
+# Held nets are special in this session, so the antenna check sees only the
+# listed nets.
+set antenna_nets [check_antennas -report_file $work/antenna.rpt]
+set wired 0
+foreach name [read_lines $::env(ECO_ROUTE_NETS)] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        incr wired
+    }
+}
+write_db $::env(ECO_ROUND_OUT)
+puts "\[INFO ECO\] route: $wired listed nets with wire, $violations router\
+            violations, $antenna_nets antenna violations"
