@@ -801,3 +801,35 @@ of both releases. The faults it showed are listed below.
        ``signoff run --early`` on its netlist. The copy is replaced only
        when its content changed.
      - CI at landing.
+
+6.3 Route of the changed nets
+-----------------------------
+
+Finding E4 was read from the records of the kept-wire routes of r11, r15,
+r18 and r20, whose logs are no longer kept. In each, a fresh session read
+the routed database, the changed nets' wires were removed and the detailed
+router ran on the whole block. Its first pass worked over the whole die
+and left thousands of violations on untouched wires (5,062 for 489 changed
+nets in r18, 2,399 for 51 in r20), each pass took about 16 minutes at 12
+threads and 35 GB, and the route stopped in its first to third pass with
+``[ERROR DRT-1231] Pin ... does not have access point`` on scan-enable or
+scan-input pins of
+registers that no change had touched (``u_search.u_stage_2.q[16]`` SE in
+both r18 and r20). So the router treats a reloaded routed database as a
+design to route again, and its pin access of untouched pins is not stable
+between passes. The cause inside the router was not isolated. On a small
+test design, a scratch database that kept the first route's stored access
+points crashed the router in ``dbITerm::setAccessPoint``, and clearing
+them cured it, which points at the stored access points but does not prove
+them to be the cause of DRT-1231.
+
+The ECO route therefore never gives the router an untouched net. Every
+routed net that the ECO did not change becomes a special net in a scratch
+copy, with its wire shapes as special wiring, and the stored access points
+are cleared there. The router routes only the changed nets, needs pin
+access only for their pins, and skips every tile without one. Their wires
+are copied back into the patched database, so every other wire is kept
+exactly. The router's DRC is run around them afterwards, because the
+router does not check every rule against special wiring (corner spacing
+to a held wire's corner was missed on the test design), and a marker on a
+changed net is answered by an obstruction and one more round.
