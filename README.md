@@ -9,10 +9,59 @@ at the slow corner.
 
 ![routed layout of run r21](runs/r21_layout_small.png)
 
+## Releases
+
+| Release | Commit | Content | State |
+|---|---|---|---|
+| 1.0 | c718b35 | the block as first handed off | signed off by r21 and again by r22 |
+| 1.1 | @@REL11_COMMIT@@ | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | @@REL11_STATE@@ |
+
+The repository carries no tags, so each release is named by its commit.
+Release 1.0 stays buildable beside 1.1: its RTL, testbench and flow
+scripts are unchanged, `make` rebuilds its database and
+`signoff/poteau_memc.toml` signs it off. `make signoff` builds and signs
+off both levels.
+
+## Release 1.1
+
+@@REL11_INTRO@@
+
+### What changed from 1.0
+
+* STATUS bit 1 (`size_invalid`) reads 1 while FRAME_SIZE holds a size
+  outside the legal range (width_blocks a multiple of 4 from 32 to 320,
+  height_blocks from 2 to 180), and 0 otherwise. Processing is unchanged,
+  and the bit has no side effect (interface specification, sections 4.2
+  and 4.3).
+* The bit is decoded from the FRAME_SIZE register in front of the read
+  multiplexer, so no register, port, clock or clock gate is added. In the
+  netlist only the input of `u_regs.u_read_data.q[1]` changes, a cone of
+  33 cells in place of four gates (specification, section 12).
+* The RTL and testbench change is `eco/poteau_memc_eco1.patch`, applied by
+  `make eco1-src` to a copy in `build/eco1/src`. The `regs` run of the
+  bench goes on into the size flag's checks, which `+test=size_status`
+  also runs alone, and `eco/check_size_mutants.sh` catches seven planted
+  faults of the flag.
+* The ECO stage (`make eco1`) copies the changed cone into 1.0's routed
+  database by register name, removes the gates that no longer drive
+  anything, places the new cells with every other cell locked and routes
+  only the nets whose pins changed, with every other wire held. It is
+  signed off by `signoff/poteau_memc_eco1.toml` (level
+  `poteau_memc_eco1`) against the same limits, with a `[frozen]` table
+  that holds ports, pins, pin order, outline, placement and clock tree to
+  1.0.
+
+### Targets of 1.1
+
+@@REL11_TARGETS@@
+
+### Open in 1.1
+
+@@REL11_OPEN@@
+
 ## Release 1.0
 
-This is release 1.0 of `poteau_memc`, the commit tagged `v1.0`, and the
-design is **signed off**.
+Release 1.0 of `poteau_memc` is commit c718b35, and it is **signed off**.
 Run r21 (`runs/r21_clean.rst`), a `make signoff` from an empty build
 folder, gave `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record not applicable), every one of the project's
@@ -20,12 +69,13 @@ own checks passed, and it took 4 h 40 min from start to the end of those
 checks. `signoff run signoff/poteau_memc.toml --release` on the same
 results gave `SIGNOFF PASS poteau_memc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (the record compared, 17 of 17 figures). The run's stage inputs are those of commit
 f94ad15, and at the release commit every stage of that build folder is
-up to date (the record, section 9). `signoff/pending` is empty. The
-hand-off files and how to build them are listed in
-`doc/release_notes.rst`, and `doc/integration.rst` is the integration
-datasheet.
+up to date (the record, section 9). Run r22, a `make signoff` from a new
+checkout of c718b35 on another machine of the same kind, gave `SIGNOFF
+PASS` again in 6 h 05 min (`runs/runs.rst`). The hand-off files and how
+to build them are listed in `doc/release_notes.rst`, and
+`doc/integration.rst` is the integration datasheet.
 
-## Targets and results
+### Targets of 1.0
 
 Each figure names its run (`runs/runs.rst`). Run r21 ran the flow files
 of commit 21954da and the sign-off configuration of f94ad15 (its record,
@@ -54,7 +104,7 @@ section 1).
 | `make signoff` from an empty build | at most 5 h | 4 h 40 min (09:04:52 to 13:44:49), eco stage kept the route | r21, f94ad15 |
 | CI | about 20 minutes | 31.6 minutes at the landing of 0129e52 (26.3 minutes with synthesis cached at 6d9b377) | CI, 0129e52 and 6d9b377 |
 
-## Throughput
+### Throughput
 
 The bench figures come from `signoff run signoff/poteau_memc.toml --only
 lock,design,bench,coverage,mutants` in CI at commit e76586a, whose RTL is
@@ -69,20 +119,22 @@ that of 5660f8f, and the frame-pair figures are derived from them at
 | both eyes' 115,200 blocks at 45 cycles | within 8.3 ms | 5,184,000 cycles, 4.88 ms |
 | both eyes' 7,372,800 pixels at two per cycle | within 8.3 ms, overlapped by block row | 3,686,400 cycles, 3.47 ms |
 
-## Open items
+### Open in 1.0
 
-Nothing fails sign-off, and `signoff/pending` is empty. The items below
-are aims not yet reached or weaknesses found in the runs.
+Nothing of 1.0 fails sign-off. The items below are aims not yet reached
+or weaknesses found in the runs.
 
 * Register skew after routing is 60.8 ps at SS and 47.4 ps at FF, against
   an aim of about 50 ps at SS.
 * Hold at FF has +0.4 ps left on its worst path, from `u_fill` to an SRAM
   data input, whose timing rests on the typical-only SRAM model.
-* Any eco repair that moves a pin still sends the eco stage into a
+* Any eco repair that moves a pin still sends 1.0's eco stage into a
   whole-block route of about two hours (r17: 2 h 5 min), because a route
   of only the changed nets stopped on DRT-1231 (r11, r18, r20) or swept
   the whole die. `make signoff` stays within 5 hours only while the
-  threshold swaps suffice, as they did in r21 (62 cells).
+  threshold swaps suffice, as they did in r21 (62 cells). The 1.1 ECO
+  routes its changed nets alone (`eco/eco_route_nets.tcl`), and 1.0's
+  eco stage is left as released.
 * The detailed route spends its last passes at the shadow rows (finding
   F5): r21's last 38 violations lay there, and passes 5 and 6 took
   17.5 minutes on one or two threads.
@@ -150,6 +202,14 @@ with synthesis cached and a global route trial beside it. These runs
 passed every step, with `FIGURE block_cycles` 45 and 79,927 cycles in
 the workload run.
 
+For release 1.1, CI also runs `signoff run signoff/poteau_memc_eco1.toml
+--only lock,design,bench,coverage,mutants` on the patched copy, the size
+flag's mutants, the four-state simulation of the 1.1 RTL, and the 1.1
+synthesis with `signoff run --early` on its netlist, all beside the flow.
+A run of `.ci/run` with an empty HOME in a new clone of commit bf70ba8
+passed every step in 43.4 minutes, with the global route of run r23
+beside it, which slowed global placement to 36 minutes.
+
 The release command, which rebuilds every result from committed files:
 
     make signoff
@@ -166,7 +226,11 @@ Other targets are listed below.
 | `make eco` | repair on the routed database: first threshold-voltage swaps, which keep every wire (drivers of slew misses and setup paths to SLVT, hold paths one threshold slower); then the resizer only for what still misses, with the whole block routed again on the repair's guides; the route is kept when nothing else misses; extraction and before-and-after figures |
 | `make finish`, `make gds` | fill, decap, final database, DEF and netlist, then GDS |
 | `make views` | hand-off LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | everything to the views, then `signoff run signoff/poteau_memc.toml --record` and the own checks (scan shift on the final netlist with its self-test, four-state reset simulation, utilisation and SLVT share, clock skew and SRAM lead per corner), summary in `build/signoff_own/summary.txt` |
+| `make eco1-src`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis in the flow variant `eco1` |
+| `make eco1` | the 1.1 ECO on 1.0's database after its eco stage: changed cones, patch, route of the changed nets, extraction and figures, then finish and GDS in the variant `eco1` |
+| `make eco1-views` | the 1.1 hand-off views in `build/views_eco1` |
+| `make signoff` | both releases: 1.0 to its eco stage, then 1.0's views, `signoff run signoff/poteau_memc.toml --record` and own checks beside the ECO, and 1.1's views, `signoff run signoff/poteau_memc_eco1.toml --record` and own checks after it; the own checks (scan shift on the final netlist with its self-test, four-state reset simulation, utilisation and SLVT share, clock skew and SRAM lead per corner, and for 1.1 the ECO's stage time) run beside each level's sign-off, with summaries in `build/signoff_own/summary.txt` and `build/signoff_own_eco1/summary.txt` |
+| `eco/check_size_mutants.sh eco/poteau_memc_eco1.json OUT` | the size flag's seven planted faults, each of which `+test=size_status` must catch |
 | `python3 model/make_cases.py --out tests/cases` | regenerate the cases from the model |
 | `scripts/run_bench_assert.sh` | the twelve bench runs with the RTL's assertions on |
 | `scripts/report_utilisation.sh DB`, `scripts/check_floorplan.sh DB` | utilisation and SLVT share, floorplan and scan targets |
@@ -193,7 +257,8 @@ eco stage must route again, the whole-block route adds about 2 h.
 
 ## Status
 
-The RTL has not changed since commit 5660f8f. A later RTL change needs a
+The RTL of release 1.0 has not changed since commit 5660f8f, and release
+1.1 changes it only through `eco/poteau_memc_eco1.patch`. A later RTL change needs a
 reason from a timing or layout report, a review finding or a failing test,
 and is recorded in the run table. Four surviving mutants change no output
 for a legal input (`doc/verification.rst`).
