@@ -14,7 +14,7 @@ at the slow corner.
 | Release | Commit | Content | State |
 |---|---|---|---|
 | 1.0 | c718b35 | the block as first handed off | signed off by r21 and again by r22 |
-| 1.1 | @@REL11_COMMIT@@ | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | @@REL11_STATE@@ |
+| 1.1 | not released | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | **not signed off**: the ECO has not yet run through sign-off |
 
 The repository carries no tags, so each release is named by its commit.
 Release 1.0 stays buildable beside 1.1: its RTL, testbench and flow
@@ -24,7 +24,12 @@ off both levels.
 
 ## Release 1.1
 
-@@REL11_INTRO@@
+Release 1.1 is not released and **not signed off**. Its function, bench,
+ECO scripts and sign-off configuration are in place. Its function checks
+pass (`signoff run signoff/poteau_memc_eco1.toml --only
+lock,design,bench,coverage,mutants` and `--early` on its synthesised
+netlist), and the ECO's patch and route steps have run on placed and
+globally routed databases of run r23, not yet on a routed one.
 
 ### What changed from 1.0
 
@@ -53,11 +58,16 @@ off both levels.
 
 ### Targets of 1.1
 
-@@REL11_TARGETS@@
+No layout of 1.1 has been signed off yet, so its targets stand unmeasured.
+Its own targets are the goals of `signoff/poteau_memc_eco1.toml`: at
+most 40 cells added and 10 removed, no start cell moved or resized, at
+most 200 nets routed again (0.2% of about 103,000), and at most one hour
+from 1.0's database to 1.1's views (the own check `eco_time`).
 
 ### Open in 1.1
 
-@@REL11_OPEN@@
+* The ECO on a routed 1.0 database, 1.1's views and its sign-off.
+* `make signoff` of both levels from a clean checkout.
 
 ## Release 1.0
 
