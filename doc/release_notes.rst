@@ -113,3 +113,36 @@ The following were not run or cannot be run on this kit.
   estimate.
 * A simulation of the netlist in scan capture mode, and a timing model of
   scan shift.
+
+6 Release 1.1
+=============
+
+6.1 Release
+-----------
+
+Release 1.1 adds STATUS bit 1 (``size_invalid``), which reads 1 while
+FRAME_SIZE holds a size outside the legal range (interface specification,
+sections 4.2 and 4.3). It is made as a functional ECO on the routed
+database of release 1.0 (specification, section 12), so the outline,
+pins, placement and clock tree of 1.0 are kept. Release 1.0 (c718b35)
+stays buildable and signed off beside it.
+
+6.2 Hand-off files
+------------------
+
+The 1.1 hand-off files are listed below. They take the places of the
+1.0 files of section 2 in the flow variant ``eco1``.
+
+=====================================================================  ==============================================  ===================
+File                                                                   Content                                         Target
+=====================================================================  ==============================================  ===================
+``build/views_eco1/poteau_memc.lef``                                   abstract LEF, unchanged pins and obstruction    ``make eco1-views``
+``build/views_eco1/poteau_memc_ss.lib``, ``poteau_memc_ff.lib``        Liberty models at SS and FF                     ``make eco1-views``
+``build/views_eco1/poteau_memc.v``                                     netlist, no physical-only cells                 ``make eco1-views``
+``build/views_eco1/poteau_memc_ss.spef``, ``poteau_memc_ff.spef``      extracted parasitics                            ``make eco1-views``
+``build/views_eco1/poteau_memc.sdc``                                   hand-off constraints, functional mode           ``make eco1-views``
+``build/flow/results/asap7/poteau_memc/eco1/6_final.gds``              layout, SRAM cells empty                        ``make eco1``
+``build/flow/results/asap7/poteau_memc/eco1/6_final.def``              final placement and routing with fill cells     ``make eco1``
+``build/signoff/poteau_memc_eco1/report.json``                         sign-off report                                 ``make signoff``
+``build/signoff_own_eco1/summary.txt``                                 the project's own checks on the 1.1 layout      ``make signoff``
+=====================================================================  ==============================================  ===================

@@ -47,7 +47,15 @@ if {[info exists ::env(ECO1_CONES)]} {
     sta::redirect_file_begin [file rootname $::env(ECO1_FIGURES_OUT)]_paths.txt
     foreach entry $eco_endpoints {
         lassign $entry name pin
-        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]*/$pin]
+        # Bus brackets do not match as themselves in a pattern
+        set pins {}
+        foreach candidate [get_pins -quiet [string map {[ ? ] ?} $name]*/$pin] {
+            set full [get_full_name $candidate]
+            regsub {\$_[A-Z0-9]+_[A-Z0-9]*_?/} $full / full
+            if {$full eq "$name/$pin"} {
+                lappend pins $candidate
+            }
+        }
         if {[llength $pins] != 1} {
             error "eco1 report: [llength $pins] pins match $name/$pin"
         }
