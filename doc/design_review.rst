@@ -774,6 +774,34 @@ of both releases. The faults it showed are listed below.
      - moderate
      - ``make signoff`` runs the two levels with ``-k``.
      - Not run with a failing ECO.
+   * - P4
+     - The ECO's route runs beside release 1.0's views, sign-off and own
+       checks on a 48 GB machine, where a detailed route of the whole
+       block needs 35 to 40 GB.
+     - moderate
+     - The ECO route holds one database and routes only the changed
+       nets. On r23's globally routed database it peaked at 5.2 GB at 4
+       threads; its peak on a routed database is to be measured.
+     - Run r23, section 3.3. Not yet measured on a routed database.
+   * - P5
+     - The goals cannot catch a patch that copies far more than it
+       should: if filler cells counted as added, ``cells_added`` would be
+       dominated by them, and the stage time is not a figure of the
+       sign-off run.
+     - moderate
+     - The cone script stops unless the changed register inputs are
+       exactly those of ``eco/eco1_expected.txt``. Filler and decap cells
+       do not count in ``cells_added`` (checked). The stage time is the
+       own check ``eco_time`` of ``make signoff`` (at most 3,600 s).
+     - Run r23, sections 3.1 and 3.2.
+   * - P6
+     - The first drafts had an empty ``frozen.except`` while the patch
+       removes four gates, and named a route script that did not exist.
+     - minor
+     - The four removed gates are listed under ``except`` with their
+       reason, and the route script is ``eco/eco_route_nets.tcl``.
+     - ``signoff run --only frozen,goals`` on the patched placement (run
+       r23, section 3.2).
    * - P7
      - Off-by-one mutants at 31 and 321 behave exactly like the bounds 32
        and 320, because neither value is a multiple of 4, so no test can
@@ -801,6 +829,16 @@ of both releases. The faults it showed are listed below.
        ``signoff run --early`` on its netlist. The copy is replaced only
        when its content changed.
      - CI at landing.
+
+Two more faults of the interface text were found while the bench was
+written from it. The legal range of width_blocks could be read with "not"
+on the multiple of 4 alone, and whether the lower bounds are included was
+not said. The text now names the legal size and includes all four bounds.
+The statement that a read in the core cycle after a FRAME_SIZE write
+returns the new bit cannot be seen at the ports, since the earliest read
+after a write is performed about 40 core cycles later, so the text gives
+that figure too, and a flag that lags FRAME_SIZE by fewer cycles is listed
+as a weakness of the bench (``doc/verification.rst``).
 
 6.3 Route of the changed nets
 -----------------------------

@@ -17,6 +17,11 @@ streams and the register map are given in the Poteau-MEMC block
 specification and the Poteau-MEMC interface specification. This datasheet
 gives what the engineer who places the block in a chip needs.
 
+This edition covers release 1.1, which adds STATUS bit 1 as a functional
+ECO on the routed layout of release 1.0. Section 13 lists what differs
+from 1.0 and is marked "(1.1)". Every other figure is that of release
+1.0.
+
 Every measured figure names the run that made it. The block is signed
 off by run r21, a ``make signoff`` from an empty build folder whose
 sign-off verdict is PASS (section 12). The timing tables of sections 3,
@@ -482,3 +487,31 @@ take them as covered.
 * The equivalence checks compared the netlists with ``scan_en`` at 0 only.
 * The SPEF leaves 1,048 drivers unannotated, none of them on a clock
   (r07).
+
+13 Release 1.1
+==============
+
+(1.1) Release 1.1 differs from 1.0 only in STATUS bit 1 (``size_invalid``,
+interface specification, sections 4.2 and 4.3). The ECO keeps the outline,
+the pins and their order, the placement of every 1.0 cell but four gates,
+and the clock tree, and it routes only the nets whose pins changed
+(specification, section 12). The items that an integrator reads are
+listed below against 1.0.
+
+==============================  ==============================================
+Item                            Release 1.1 against 1.0
+==============================  ==============================================
+outline, pins, supply straps    unchanged, held by the sign-off's ``frozen``
+                                check
+LEF abstract                    same pins; the obstruction follows the final
+                                layout
+register map                    STATUS bit 1 added; every other field as in
+                                1.0
+standard cells                  33 added and 4 removed in the ECO's placement
+                                trials (run r23)
+timing, power and IR drop       not yet measured on a 1.1 layout
+==============================  ==============================================
+
+No 1.1 layout has been signed off yet, so sections 2 to 12 still give
+the figures of release 1.0.
+

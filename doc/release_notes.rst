@@ -146,3 +146,27 @@ File                                                                   Content  
 ``build/signoff/poteau_memc_eco1/report.json``                         sign-off report                                 ``make signoff``
 ``build/signoff_own_eco1/summary.txt``                                 the project's own checks on the 1.1 layout      ``make signoff``
 =====================================================================  ==============================================  ===================
+
+6.3 State
+---------
+
+Release 1.1 is not released and not signed off. The runs behind this
+section are listed below.
+
+==================================  ==================================================  =======
+Command                             Result                                              Run
+==================================  ==================================================  =======
+1.1 sign-off, function checks       lock, design, bench (16 items), coverage and        --
+                                    mutants passed; ``block_cycles`` 45
+1.1 sign-off, ``--early`` on its    SIGNOFF PARTIAL; lock, constrained, exceptions      --
+synthesised netlist                 and sdc passed
+``eco/check_size_mutants.sh``       7 of 7 faults caught                                --
+``.ci/run`` in a new clone          every step passed in 43.4 minutes (bf70ba8)         --
+ECO patch and route on placed and   33 cells added, 4 removed, 64 nets routed with      r23
+globally routed databases           0 violations
+==================================  ==================================================  =======
+
+The function checks ran as ``signoff run signoff/poteau_memc_eco1.toml
+--only lock,design,bench,coverage,mutants``. The ECO has not run on a
+routed 1.0 database, and no 1.1 layout, views or sign-off exist yet.
+``make signoff`` of both levels from a clean checkout has not been run.

@@ -66,8 +66,18 @@ from 1.0's database to 1.1's views (the own check `eco_time`).
 
 ### Open in 1.1
 
-* The ECO on a routed 1.0 database, 1.1's views and its sign-off.
-* `make signoff` of both levels from a clean checkout.
+* The ECO on a routed 1.0 database, 1.1's views and its sign-off. Run
+  r23 was still in its detailed route when this state was written
+  (`runs/r23_eco1.rst`).
+* `make signoff` of both levels from a clean checkout, and its aim of at
+  most 1 h 30 min for the ECO and 1.1's views and sign-off after 1.0's
+  eco stage.
+* The ECO route's peak memory on a routed database, which decides whether
+  it may run beside 1.0's sign-off (finding P4).
+* Timing, power and IR drop of the 1.1 layout, and what the ECO costs of
+  1.0's thin margins (finding E3).
+* CI took 43.4 minutes in a local run with the 1.1 jobs added, further
+  from the 20-minute aim (finding E5).
 
 ## Release 1.0
 
