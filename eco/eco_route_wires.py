@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco_route_wires.py   Wire decode, encode and shape helpers
+# eco_route_wires.py   Wire decode, encode and shape functions
 # ----------------------------------------------------------------------
 
 import sys
