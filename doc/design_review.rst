@@ -720,7 +720,9 @@ below with their fixes.
        needs a route of the changed nets alone.
      - serious
      - See section 6.3.
-     - See section 6.3.
+     - Run r23, section 5: the route of the changed nets ran on the
+       routed database (65 nets, no router violation), but its DRC repair
+       did not converge. Open.
    * - E5
      - Open aims: register skew 60.8 ps at SS against about 50 ps (C1),
        the pass-through band's tracks not reserved (C5), CI 31.6 minutes
@@ -781,8 +783,10 @@ of both releases. The faults it showed are listed below.
      - moderate
      - The ECO route holds one database and routes only the changed
        nets. On r23's globally routed database it peaked at 5.2 GB at 4
-       threads; its peak on a routed database is to be measured.
-     - Run r23, section 3.3. Not yet measured on a routed database.
+       threads. On the routed database it ran beside 1.0's sign-off, but
+       its peak was not recorded.
+     - Run r23, sections 3.3 and 5. Peak on a routed database not
+       measured.
    * - P5
      - The goals cannot catch a patch that copies far more than it
        should: if filler cells counted as added, ``cells_added`` would be

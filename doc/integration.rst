@@ -507,8 +507,8 @@ LEF abstract                    same pins; the obstruction follows the final
                                 layout
 register map                    STATUS bit 1 added; every other field as in
                                 1.0
-standard cells                  33 added and 4 removed in the ECO's placement
-                                trials (run r23)
+standard cells                  33 added and 4 removed by the ECO's patch
+                                (run r23)
 timing, power and IR drop       not yet measured on a 1.1 layout
 ==============================  ==============================================
 

@@ -164,9 +164,13 @@ synthesised netlist                 and sdc passed
 ``.ci/run`` in a new clone          every step passed in 43.4 minutes (bf70ba8)         --
 ECO patch and route on placed and   33 cells added, 4 removed, 64 nets routed with      r23
 globally routed databases           0 violations
+ECO on r23's routed database        patch as above; first route 65 nets with one held   r23
+                                    net released, 0 router violations; 18 new DRC
+                                    markers, and the repair round left 2 shorts
 ==================================  ==================================================  =======
 
 The function checks ran as ``signoff run signoff/poteau_memc_eco1.toml
---only lock,design,bench,coverage,mutants``. The ECO has not run on a
-routed 1.0 database, and no 1.1 layout, views or sign-off exist yet.
+--only lock,design,bench,coverage,mutants``. The ECO's route on the
+routed 1.0 database did not finish, so no 1.1 layout, views or sign-off
+exist yet.
 ``make signoff`` of both levels from a clean checkout has not been run.

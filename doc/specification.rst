@@ -741,5 +741,8 @@ The changed nets are given pin access, routed globally and in detail
 there, and their wires are copied back into the patched database by
 layer, via and pin names. The router's DRC is then run in windows around
 them, and a marker on a changed net becomes an obstruction for one more
-round. The route fails on DRT-1231, on a violation after the last pass,
-or on a changed net without a wire.
+round. A held net that a leftover violation names (a new pin under its
+wire, run r23) is released and routed with the changed nets, at most
+three times. The route fails on DRT-1231, on a violation after the last
+pass, or on a changed net without a wire. On r23's routed database its
+DRC repair did not yet converge (its record, section 5).

@@ -62,14 +62,59 @@ close $stream
 
 file mkdir $work
 file delete -force $out $work/held.odb $work/routed.odb $work/result.odb \
-    $work/blocking_nets.txt $work/round_obstructions.txt $work/round_reroute.txt
+    $work/blocking_nets.txt $work/round_obstructions.txt $work/round_reroute.txt \
+    $work/released_nets.txt
+
+# The steps read the working list, which grows by the held nets released
+set ::env(ECO_ROUTE_NETS) $work/route_nets.txt
+proc write_list {} {
+    set stream [open $::env(ECO_ROUTE_NETS) w]
+    puts $stream [join [lsort [dict keys $::listed]] "\n"]
+    close $stream
+}
+write_list
 
 # ======================================================================
 # Hold unlisted nets
 # ======================================================================
 
-run_step hold $openroad -python -no_init -no_splash -exit \
-    $script_dir/eco_route_hold.py
+# A new cell can land with a pin under a held wire, which only moving
+# that wire clears (r23: a short on M2 between a new cone net and
+# u_regs._013_). The held nets that a leftover violation names are
+# released, routed with the listed ones, and the route starts again, at
+# most three times.
+set releases 0
+while {1} {
+    run_step hold $openroad -python -no_init -no_splash -exit \
+        $script_dir/eco_route_hold.py
+    set ::env(ECO_ROUND_IN)  $work/held.odb
+    set ::env(ECO_ROUND_OUT) $work/routed.odb
+    set start [clock milliseconds]
+    if { ![catch { exec $openroad -no_init -no_splash -exit \
+                       $script_dir/eco_route_round.tcl >@ stdout 2>@ stderr }] } {
+        lappend ::step_seconds route [expr { ([clock milliseconds] - $start) / 1000.0 }]
+        break
+    }
+    set blocking {}
+    if { [file readable $work/blocking_nets.txt] } {
+        set stream [open $work/blocking_nets.txt]
+        set blocking [string trim [read $stream]]
+        close $stream
+    }
+    if { $blocking eq "" || $releases >= 3 } {
+        fail "route step failed, no result written"
+    }
+    incr releases
+    foreach name $blocking {
+        dict set listed $name 1
+    }
+    write_list
+    set stream [open $work/released_nets.txt a]
+    puts $stream [join $blocking "\n"]
+    close $stream
+    file delete -force $work/blocking_nets.txt
+    puts "\[INFO ECO\] release $releases: held nets $blocking routed again"
+}
 
 # ======================================================================
 # Route, copy and check
@@ -84,10 +129,12 @@ run_step hold $openroad -python -no_init -no_splash -exit \
 # from the previous round's scratch database.
 set round_in $work/held.odb
 for {set round 1} {1} {incr round} {
-    set ::env(ECO_ROUND_IN)  $round_in
-    set ::env(ECO_ROUND_OUT) $work/routed.odb
-    run_step route $openroad -no_init -no_splash -exit \
-        $script_dir/eco_route_round.tcl
+    if { $round > 1 } {
+        set ::env(ECO_ROUND_IN)  $round_in
+        set ::env(ECO_ROUND_OUT) $work/routed.odb
+        run_step route $openroad -no_init -no_splash -exit \
+            $script_dir/eco_route_round.tcl
+    }
     run_step splice $openroad -python -no_init -no_splash -exit \
         $script_dir/eco_route_splice.py
     run_step drc env ECO_DRC_IN=$work/result.odb \

@@ -29,6 +29,7 @@ gpl        1,471     1,948     2,117
 place      296       380       428
 cts        905       1,197     1,346
 grt        4,337     5,451     5,440
+route      6,670     8,798     8,060
 =========  ========  ========  ========
 
 Synthesis and global placement ran beside the 1.1 synthesis and the
@@ -37,8 +38,9 @@ are not those of a machine at rest. The global route ended at +11.2 ps of
 setup at SS after repair (-75.0 ps before it, 356 endpoints), +7.6 ps of
 hold, no pin over the slew limit and 106,005 instances. The detailed
 route's first pass left 37,556 violations after 29 min 14 s (r22: 36,852),
-its second 6,412 after 36 min 44 s and its third 5,205 after 28 min 31 s,
-with a peak of 39.4 GB.
+its second 6,412 after 36 min 44 s and its third 5,205 after 28 min 31 s.
+Passes 4 to 8 left 333, 85, 6, 6 and 0 violations, and the route stage
+ended after 8,060 s (2 h 14 min) with a peak of 39.4 GB, at 01:33.
 
 3 ECO trials before the route
 =============================
@@ -111,3 +113,94 @@ peak memory               2.0 GB       5.2 GB
 The DRC step cannot run on a placed database, which has no gcell grid
 (``DRT-0001``). The run on ``5_grt.odb`` went beside r23's detailed route
 at 12 threads.
+
+4 Eco stage of release 1.0
+==========================
+
+r23's eco stage (680 s) read setup at SS at -30.6 ps on 14 endpoints
+before its swaps (TNS -94.7 ps) and +3.1 ps after 163 cells to SLVT, with
+hold at FF +2.8 ps, no slew or capacitance miss and no router marker, so
+it kept the route. Its finish, GDS and views stages followed, and its
+``make signoff`` went on into sign-off beside the ECO below.
+
+5 ECO on the routed database
+============================
+
+``FLOW_VARIANT=eco1 python3 scripts/flow_stage.py eco1`` ran from
+01:54:38 on r23's ``5_3_eco.odb``. The cone script and the patch gave the
+same result as on the earlier databases: 33 cells added, the four gates
+``u_regs._600_`` to ``_603_`` removed and 64 nets to route. The hold step
+turned 101,666 routed nets into special wiring (2,659,726 boxes) in 29 s.
+
+5.1 A new pin under a held wire
+-------------------------------
+
+The first route (12 threads, beside 1.0's sign-off) ended with one
+violation that the router could not clear:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:u_regs._013_ net:u_regs.eco1_net6
+           bbox = (50.5300, 12.3660) - (50.5670, 12.3840) on Layer M2
+
+A pin of a new cell lies under the M2 wire of the held net
+``u_regs._013_``, which only moving that wire clears. The route script
+now releases every held net that a leftover violation names, routes it
+with the changed nets, and starts again, at most three times. The second
+start routed 65 nets (the 64 and ``u_regs._013_``) with no violation:
+pin access 70.5 s, detailed route 212.8 s.
+
+5.2 The router's DRC around the changed nets
+--------------------------------------------
+
+``drt::check_drc`` in one window around the 65 nets (45.8 to 62.4 um by
+3.8 to 126.3 um) found 148 markers, of which 18 name a routed net: 14
+corner-spacing markers on M2 and M3, three end-of-line keep-outs and one
+end-of-line spacing on M4. The other 130 lie on wires that the ECO did
+not touch, so ``check_drc`` reports markers on 1.0's own route as well,
+which the detailed router ended with none. The same window of 1.0's
+``5_3_eco.odb`` gave 131 markers. Every one of them is in the ECO's
+result too, and the 18 on routed nets are new: corner spacing between a
+new wire and a held one, which the router does not check against special
+wiring, and end-of-line rules at one via of ``u_regs.eco1_net3``. Each
+marker becomes an obstruction and its nets are routed again in the next
+round.
+
+5.3 Repair round
+----------------
+
+The second round routed the nets of the 18 markers again around
+obstructions on the markers' layers, grown by one track pitch, and ended
+with two violations that it could not clear (detailed route 378.5 s):
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: obstruction:  net:net17354
+           bbox = (59.8960, 54.1430) - (59.9270, 54.1450) on Layer M2
+   violation type: Short
+           srcs: obstruction:  net:u_regs._285_
+           bbox = (59.6290, 54.9180) - (59.6420, 54.9360) on Layer M2
+
+Both M2 obstructions lie where those nets reach their pins, so the route
+failed at 02:15:20 and wrote no result. No 1.1 layout, views or sign-off
+were made. An obstruction on M2 next to a pin cannot serve as the answer
+to a corner-spacing marker. Releasing the held neighbour that the marker
+names, as section 5.1 does for a short, would let the router space both
+wires. That change is not made or tried.
+
+6 State at the end of the record
+================================
+
+The 1.1 ECO stage took from 01:54:38 to 02:15:20 to fail in its route:
+the patch and the first route, with one released net, worked, and the
+router's DRC repair did not converge. r23's own ``make signoff`` of 1.0
+was in its sign-off run at 02:17, with every check that had ended
+passing (slack, equivalence, LVS, electrical, gatesim and power among
+them). Neither run was carried to its end, and both were stopped with the
+session.
+
+Not run: the ECO's extraction, timing before and after, finish, GDS and
+views; 1.1's sign-off and own checks; the ECO route's peak memory on a
+routed database; ``make signoff`` of both levels from a clean checkout.

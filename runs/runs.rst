@@ -60,7 +60,7 @@ running. It has no record of its own, and its figures are in the
 section that follows the table. Run r23 is another ``make signoff`` of
 c718b35 from an empty build folder, whose routed database is the start of
 the release 1.1 ECO (record ``runs/r23_eco1.rst``). Its figures are
-those it had reached when its record was last written.
+those of its eco stage, and its sign-off was stopped with the session.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -91,7 +91,7 @@ r19    5227cb7 (r14e)  global route     +4.1      0          -1.0 FF     0      
 r20    7af35d6         sign-off, route  +3.1      0          -1.2 FF     0         0 + 0      14,107
 r21    21954da         sign-off, PASS   +3.0      0          +0.4 FF     0         0 + 0      14,155
 r22    c718b35         sign-off, PASS   +4.1      0          +2.4 FF     0         0 + 0      --
-r23    c718b35         global route     +11.2     0          +7.6        0         --         --
+r23    c718b35         eco stage        +3.1      0          +2.8 FF     0         0          --
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 
 Run r22

@@ -28,8 +28,9 @@ Release 1.1 is not released and **not signed off**. Its function, bench,
 ECO scripts and sign-off configuration are in place. Its function checks
 pass (`signoff run signoff/poteau_memc_eco1.toml --only
 lock,design,bench,coverage,mutants` and `--early` on its synthesised
-netlist), and the ECO's patch and route steps have run on placed and
-globally routed databases of run r23, not yet on a routed one.
+netlist). The ECO's patch and route steps have run on r23's placed,
+globally routed and routed databases, and on the routed one the route's
+DRC repair did not converge (open items below).
 
 ### What changed from 1.0
 
@@ -66,9 +67,14 @@ from 1.0's database to 1.1's views (the own check `eco_time`).
 
 ### Open in 1.1
 
-* The ECO on a routed 1.0 database, 1.1's views and its sign-off. Run
-  r23 was still in its detailed route when this state was written
-  (`runs/r23_eco1.rst`).
+* The ECO route on a routed 1.0 database does not yet finish. On run
+  r23's database the patch worked (33 cells added, 4 removed, 64 nets),
+  and the route's first start released one held net whose wire lay over
+  a new pin and routed 65 nets with no router violation. The router's DRC
+  then found 18 new markers (corner spacing between new and held wires),
+  and the repair round's M2 obstructions next to two pins left two shorts,
+  so no 1.1 layout, views or sign-off exist yet (`runs/r23_eco1.rst`,
+  section 5).
 * `make signoff` of both levels from a clean checkout, and its aim of at
   most 1 h 30 min for the ECO and 1.1's views and sign-off after 1.0's
   eco stage.
