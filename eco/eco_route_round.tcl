@@ -45,26 +45,6 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
 # ======================================================================
-# Repairs from the previous round
-# ======================================================================
-
-# A marker becomes an obstruction on its layer, grown by ECO_ROUND_BLOAT
-# track pitches.
-foreach line [read_lines $work/round_obstructions.txt] {
-    lassign $line layer_name x1 y1 x2 y2
-    set layer [$tech findLayer $layer_name]
-    set bloat [expr { $::env(ECO_ROUND_BLOAT) * [$layer getPitch] }]
-    odb::dbObstruction_create $block $layer [expr { $x1 - $bloat }] \
-        [expr { $y1 - $bloat }] [expr { $x2 + $bloat }] [expr { $y2 + $bloat }]
-}
-foreach name [read_lines $work/round_reroute.txt] {
-    set net [$block findNet $name]
-    if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-# ======================================================================
 # Pin access
 # ======================================================================
 

@@ -149,6 +149,8 @@ def eco1_commands():
          str(ROOT / "eco" / "eco1_patch.tcl")],
         ["env", *route, "openroad", "-exit", "-no_splash", "-threads", ROUTE_CORES,
          str(ROOT / "eco" / "eco_route_nets.tcl")],
+        *[["cp", str(RESULTS / "eco1_route" / name), str(REPORTS / f"eco1_{name}")]
+          for name in ("route_nets.txt", "new_markers.txt", "start_drc.rpt", "result_drc.rpt")],
         extract_command("5_3_eco.odb", "5_3_eco.spef"),
         *[["env", f"ECO1_FIGURES_DB={database}", f"ECO1_FIGURES_SPEF={spef}", f"ECO1_FIGURES_OUT={figures}",
            f"ECO1_CONES={RESULTS / 'eco1_cones.tcl'}",
