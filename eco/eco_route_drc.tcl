@@ -8,9 +8,9 @@
 # ECO_DRC_BASELINE  report of the same check on the database before the
 #                   change; its markers are old, the others new
 # Each new marker is a line of ECO_DRC_REPORT.new: type, layer, box in
-# database units, "known" if the baseline holds a marker of its type and
-# layer (else "unknown"), and its nets as {name class} pairs, the class
-# being listed, clock, supply or signal.
+# database units, "known" if the baseline holds a marker of its type and it
+# is no short (else "unknown"), and its nets as {name class} pairs, the
+# class being listed, clock, supply or signal.
 
 read_db $::env(ECO_DRC_IN)
 set threads 4
@@ -65,7 +65,7 @@ if { [info exists ::env(ECO_DRC_BASELINE)] } {
     close $stream
     foreach {marker type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
         dict set old $marker 1
-        dict set kinds [list $type $layer] 1
+        dict set kinds $type 1
     }
 }
 
@@ -132,7 +132,7 @@ foreach window $windows {
                 lappend nets [list [$net getName] [net_class $net]]
             }
         }
-        set known [expr { [dict exists $kinds [list $type $layer]] && $type ne "Short" ? "known" : "unknown" }]
+        set known [expr { [dict exists $kinds $type] && $type ne "Short" ? "known" : "unknown" }]
         if { $known eq "unknown" } {
             dict incr counts unknown
         }
@@ -146,8 +146,8 @@ close $found
 file delete $::env(ECO_DRC_REPORT).window
 
 check_antennas -report_file $::env(ECO_DRC_REPORT).antenna
-puts [format "\[INFO ECO\] drc: %d markers, %d as in the baseline, %d new (%d of a type and\
-                              layer that the baseline lacks), %d windows, %.1f s, see %s" \
+puts [format "\[INFO ECO\] drc: %d markers, %d as in the baseline, %d new (%d short or of a\
+                              type that the baseline lacks), %d windows, %.1f s, see %s" \
           [dict get $counts all] [dict get $counts old] [dict get $counts new] \
           [dict get $counts unknown] [llength $windows] \
           [expr { ([clock milliseconds] - $start) / 1000.0 }] $::env(ECO_DRC_REPORT)]

@@ -37,7 +37,7 @@ foreach name {ECO_ROUTE_IN ECO_ROUTE_NETS} {
 set script_dir [file dirname [file normalize [info script]]]
 set work       [file normalize $::env(ECO_ROUTE_WORK)]
 set out        [file normalize $::env(ECO_ROUTE_OUT)]
-set rounds     2
+set rounds     6
 set openroad   openroad
 if { ![info exists ::env(ECO_ROUTE_THREADS)] } {
     set ::env(ECO_ROUTE_THREADS) 4
@@ -123,14 +123,17 @@ proc release { names reason } {
 }
 
 # The router's DRC (check_drc) also reports markers on 1.0's router-clean,
-# signed-off route, so the result is compared with the same check on the
-# patched database in the same windows: only markers absent there are new.
-# The router does not check some rules against held wiring (corner spacing
-# to a held wire's corner, r23), so a held signal net that a new marker
-# names is released and the route starts again, at most
-# ECO_ROUTE_REPAIR_ROUNDS times. Clock nets are never released: their
-# wires set the clock tree's latency. Obstructions at the markers, as tried
-# in r23, left shorts at pins on M2 and are not used.
+# signed-off route (most on the lines of its own check tiles, about 4 um
+# apart), so the result is compared with the same check on the patched
+# database in the same windows: only markers absent there are new.
+# The router does not check corner spacing between a routed wire and a held
+# one (r24: 14 corner-spacing markers between new and held wires after a
+# route with no router violation), so a held net that a new marker names
+# is released and the route starts again, until no new marker names a held
+# net or after ECO_ROUTE_REPAIR_ROUNDS rounds. Clock nets are released too:
+# [frozen] clock_tree holds the tree's cells, places and sinks, not its
+# wires, and sign-off times the rerouted wire. Obstructions at the markers,
+# as tried in r23, left shorts at pins on M2 and are not used.
 set releases 0
 for {set round 1} {1} {incr round} {
     hold_and_route
@@ -155,7 +158,7 @@ for {set round 1} {1} {incr round} {
         }
         lappend found $line
         foreach pair [lindex $line 7] {
-            if { [lindex $pair 1] eq "signal" } {
+            if { [lindex $pair 1] in {signal clock} } {
                 lappend held [lindex $pair 0]
             }
         }
@@ -169,15 +172,23 @@ for {set round 1} {1} {incr round} {
     release [lsort -unique $held] "round $round: held nets named by new markers"
 }
 
-# New markers of a type and layer that the baseline lacks, or shorts, stop
-# the run. The others are of kinds that the router left on 1.0's route in
-# the same windows; they are listed in new_markers.txt for sign-off's DRC.
+# A new marker that names a held or supply net is a rule between a new wire
+# and one that the router took as fixed, and stops the run, as does a short
+# or a marker of a type that the baseline lacks. New markers between routed
+# nets alone are of kinds that the router also left on 1.0's route; they
+# are listed in new_markers.txt.
 file copy -force $work/result_drc.rpt.new $work/new_markers.txt
-set unknown [lsearch -all -inline -index 6 $found unknown]
-if { [llength $unknown] > 0 } {
-    fail "[llength $unknown] new router DRC markers of a type and layer that the\
-                check of the patched database lacks, see $work/new_markers.txt,\
-                no result written"
+set stopping {}
+foreach line $found {
+    set classes [lsort -unique [lmap pair [lindex $line 7] { lindex $pair 1 }]]
+    if { [lindex $line 6] eq "unknown" || [llength [lsearch -all -not -inline $classes listed]] > 0 } {
+        lappend stopping $line
+    }
+}
+if { [llength $stopping] > 0 } {
+    fail "[llength $stopping] new router DRC markers name a held or supply net,\
+                are shorts or of a type that the check of the patched database\
+                lacks, see $work/new_markers.txt, no result written"
 }
 
 file copy -force $work/result.odb $out
@@ -194,4 +205,4 @@ puts [format "\[INFO ECO\] %-8s %8.1f s, %s threads, %d rounds" \
                 total $total $::env(ECO_ROUTE_THREADS) $round]
 puts "\[INFO ECO\] [dict size $listed] nets listed, $releases + [expr { $round - 1 }]\
             releases, 0 router violations, [llength $found] new router DRC markers\
-            of kinds that the baseline holds, wrote $out"
+            between routed nets of kinds that the baseline holds, wrote $out"
