@@ -871,7 +871,9 @@ copy, with its wire shapes as special wiring, and the stored access points
 are cleared there. The router routes only the changed nets, needs pin
 access only for their pins, and skips every tile without one. Their wires
 are copied back into the patched database, so every other wire is kept
-exactly. The router's DRC is run around them afterwards, because the
-router does not check every rule against special wiring (corner spacing
-to a held wire's corner was missed on the test design), and a marker on a
-changed net is answered by an obstruction and one more round.
+exactly. The router's DRC is run around them afterwards, on the result and
+on the patched database, because the router does not check corner spacing
+between a routed wire and special wiring (missed on the test design, and
+14 times in run r24). Each new marker that names a held net releases that
+net, which is routed with the changed nets in one more round. Obstructions
+at the markers, tried first in run r23, left shorts at M2 pins.

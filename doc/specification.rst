@@ -739,10 +739,20 @@ becomes a special net whose wire shapes are special wiring, which the
 router treats as fixed metal and neither routes nor needs pin access for.
 The changed nets are given pin access, routed globally and in detail
 there, and their wires are copied back into the patched database by
-layer, via and pin names. The router's DRC is then run in windows around
-them, and a marker on a changed net becomes an obstruction for one more
-round. A held net that a leftover violation names (a new pin under its
-wire, run r23) is released and routed with the changed nets, at most
-three times. The route fails on DRT-1231, on a violation after the last
-pass, or on a changed net without a wire. On r23's routed database its
-DRC repair did not yet converge (its record, section 5).
+layer, via and pin names. A held net that a leftover router violation
+names (a new pin under its wire, run r23) is released and routed with the
+changed nets, at most three times.
+
+The router's DRC (``check_drc``) is then run in windows around the routed
+nets, on the result and on the patched database before the route. Markers
+found in both are old: the check reports some on 1.0's router-clean route
+too, most of them on the edges of its own check tiles. A new marker that
+names a held net is a rule between a new wire and one that the router took
+as fixed metal, which it does not check for corner spacing (run r24). The
+held nets that new markers name are released, clock nets included, and the
+route starts again, for at most six rounds. The route fails on DRT-1231, on
+a violation after the last pass, on a changed net without a wire, and on
+any new marker that names a held or supply net, is a short or is of a type
+that the check of the patched database does not show. New markers between
+routed nets of the kinds that the check also shows on 1.0's route are
+listed in ``reports/eco1_new_markers.txt``.

@@ -62,7 +62,8 @@ close $stream
 
 file mkdir $work
 file delete -force $out $work/held.odb $work/routed.odb $work/result.odb \
-    $work/blocking_nets.txt $work/released_nets.txt $work/new_markers.txt
+    $work/blocking_nets.txt $work/released_nets.txt $work/new_markers.txt \
+    $work/routed_previous.odb $work/round_obstructions.txt $work/round_reroute.txt
 
 # The steps read the working list, which grows by the held nets released
 set ::env(ECO_ROUTE_NETS) $work/route_nets.txt
@@ -127,22 +128,68 @@ proc release { names reason } {
 # apart), so the result is compared with the same check on the patched
 # database in the same windows: only markers absent there are new.
 # The router does not check corner spacing between a routed wire and a held
-# one (r24: 14 corner-spacing markers between new and held wires after a
-# route with no router violation), so a held net that a new marker names
-# is released and the route starts again, until no new marker names a held
-# net or after ECO_ROUTE_REPAIR_ROUNDS rounds. Clock nets are released too:
-# [frozen] clock_tree holds the tree's cells, places and sinks, not its
-# wires, and sign-off times the rerouted wire. Obstructions at the markers,
-# as tried in r23, left shorts at pins on M2 and are not used.
+# one: r24 left 14 such markers on M2 and M3 after a route with no router
+# violation, and the flow's KLayout deck flags the same places (M2.S.6,
+# M3.S.6). Every round after the first starts from the previous round's
+# scratch database and routes again only the nets of the new markers that
+# name a held net. On M1 and M2, where new wires reach their pins, and
+# where the marker names no routed net, the held net is released and routed
+# too; otherwise the marker's box
+# becomes an obstruction in the scratch database from then on, so that the
+# rerouted wire keeps away from the held corner. Rounds that routed every
+# listed net again from the start found new markers as fast as they
+# cleared them (r24, r25), as did obstructions grown by a track pitch at M2
+# pins (r23: shorts).
+proc incremental_route {} {
+    global openroad script_dir work releases
+    while {1} {
+        set ::env(ECO_ROUND_IN)  $work/routed_previous.odb
+        set ::env(ECO_ROUND_OUT) $work/routed.odb
+        set start [clock milliseconds]
+        if { ![catch { exec $openroad -no_init -no_splash -exit \
+                           $script_dir/eco_route_round.tcl >@ stdout 2>@ stderr }] } {
+            lappend ::step_seconds route [expr { ([clock milliseconds] - $start) / 1000.0 }]
+            return
+        }
+        set blocking {}
+        if { [file readable $work/blocking_nets.txt] } {
+            set stream [open $work/blocking_nets.txt]
+            set blocking [split [string trim [read $stream]] "\n"]
+            close $stream
+        }
+        if { $blocking eq "" || $releases >= 3 } {
+            fail "route step failed, no result written"
+        }
+        incr releases
+        set stream [open $work/round_reroute.txt a]
+        puts $stream [join $blocking "\n"]
+        close $stream
+        release $blocking "release $releases: held nets in the way of the route"
+        file delete -force $work/blocking_nets.txt
+    }
+}
+
 set releases 0
+set windows_checked ""
+hold_and_route
 for {set round 1} {1} {incr round} {
-    hold_and_route
+    if { $round > 1 } {
+        incremental_route
+    }
     run_step splice $openroad -python -no_init -no_splash -exit \
         $script_dir/eco_route_splice.py
-    run_step baseline env ECO_DRC_IN=$::env(ECO_ROUTE_IN) \
-        ECO_DRC_REPORT=$work/start_drc.rpt \
-        ECO_DRC_WINDOWS=$work/check_windows.txt \
-        $openroad -no_init -no_splash -exit $script_dir/eco_route_drc.tcl
+
+    # The baseline is checked again only when the windows changed
+    set stream [open $work/check_windows.txt]
+    set windows [read $stream]
+    close $stream
+    if { $windows ne $windows_checked } {
+        run_step baseline env ECO_DRC_IN=$::env(ECO_ROUTE_IN) \
+            ECO_DRC_REPORT=$work/start_drc.rpt \
+            ECO_DRC_WINDOWS=$work/check_windows.txt \
+            $openroad -no_init -no_splash -exit $script_dir/eco_route_drc.tcl
+        set windows_checked $windows
+    }
     run_step drc env ECO_DRC_IN=$work/result.odb \
         ECO_DRC_REPORT=$work/result_drc.rpt \
         ECO_DRC_WINDOWS=$work/check_windows.txt \
@@ -150,26 +197,56 @@ for {set round 1} {1} {incr round} {
         $openroad -no_init -no_splash -exit $script_dir/eco_route_drc.tcl
 
     set found {}
-    set held {}
+    set reroute {}
+    set freed {}
+    set obstructions {}
     set stream [open $work/result_drc.rpt.new]
     foreach line [split [read $stream] "\n"] {
         if { [llength $line] != 8 } {
             continue
         }
         lappend found $line
+        set held {}
+        set routed {}
         foreach pair [lindex $line 7] {
-            if { [lindex $pair 1] in {signal clock} } {
-                lappend held [lindex $pair 0]
+            switch [lindex $pair 1] {
+                signal - clock { lappend held [lindex $pair 0] }
+                listed         { lappend routed [lindex $pair 0] }
             }
         }
         puts "\[INFO ECO\] round $round new marker [lindex $line 0] on [lindex $line 1] at\
                     [lrange $line 2 5] ([lindex $line 6]) names [lindex $line 7]"
+        if { [llength $held] == 0 } {
+            continue
+        }
+        lappend reroute {*}$routed
+        if { [lindex $line 1] in {M1 M2} || [llength $routed] == 0 } {
+            lappend freed {*}$held
+        } else {
+            lappend obstructions [lrange $line 1 5]
+        }
     }
     close $stream
-    if { [llength $found] == 0 || [llength $held] == 0 || $round > $rounds } {
+    set freed [lsort -unique $freed]
+    set reroute [lsort -unique [concat $reroute $freed]]
+    if { [llength $reroute] == 0 || $round > $rounds } {
         break
     }
-    release [lsort -unique $held] "round $round: held nets named by new markers"
+    if { [llength $freed] > 0 } {
+        release $freed "round $round: held nets named by new markers on M1 or M2"
+    }
+    # The scratch database keeps earlier rounds' obstructions
+    set stream [open $work/round_obstructions.txt w]
+    foreach box $obstructions {
+        puts $stream $box
+    }
+    close $stream
+    set stream [open $work/round_reroute.txt w]
+    puts $stream [join $reroute "\n"]
+    close $stream
+    file rename -force $work/routed.odb $work/routed_previous.odb
+    puts "\[INFO ECO\] round $round: [llength $obstructions] obstructions, routing again\
+                $reroute"
 }
 
 # A new marker that names a held or supply net is a rule between a new wire

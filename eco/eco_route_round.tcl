@@ -45,6 +45,53 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
 # ======================================================================
+# Repairs from the previous round
+# ======================================================================
+
+# From the second round on, the round starts from the previous round's
+# scratch database, where the listed nets keep their wires and earlier
+# rounds' obstructions stay. Every line of round_obstructions.txt (layer and
+# box in database units) is a new obstruction on its layer, so that the
+# router keeps a rerouted wire away from a held wire's corner there. The nets of
+# round_reroute.txt lose their wires and are routed again; a held net among
+# them becomes a routed net (released).
+# A marker's box can be a line (a corner-spacing box of no height), so each
+# is grown by 2 nm.
+set grow [expr { round(0.002 * [$block getDbUnitsPerMicron]) }]
+foreach line [read_lines $work/round_obstructions.txt] {
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if { $layer eq "NULL" } {
+        fail "repair obstruction on unknown layer $layer_name"
+    }
+    odb::dbObstruction_create $block $layer [expr { $x1 - $grow }] [expr { $y1 - $grow }] \
+        [expr { $x2 + $grow }] [expr { $y2 + $grow }]
+}
+set released 0
+foreach name [read_lines $work/round_reroute.txt] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+        fail "net $name to route again is not in the database"
+    }
+    if { [$net isSpecial] } {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        incr released
+    }
+    if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+}
+if { [file exists $work/round_reroute.txt] } {
+    puts "\[INFO ECO\] repairs: [llength [read_lines $work/round_obstructions.txt]]\
+                obstructions, [llength [read_lines $work/round_reroute.txt]] nets routed\
+                again, $released of them released"
+}
+
+# ======================================================================
 # Pin access
 # ======================================================================
 
