@@ -712,17 +712,22 @@ below with their fixes.
      - moderate
      - No change to the flow, since r22 closed again from the same flow
        (setup +4.1 ps, hold +2.4 ps). The ECO states what it costs of each
-       margin.
-     - r22; the ECO run's before-and-after table.
+       margin: nothing at sign-off's resolution. On the same 1.0 layout
+       in run r26, 1.0 and 1.1 both read setup +3.1 ps at SS and hold
+       +2.8 ps at FF, and the port budget slacks moved by 0.5 ps at most.
+     - r22; run r26 (``runs/r26_release11.rst``, sections 4 and 5).
    * - E4
      - Any eco repair that moves a pin sends the eco stage into a
        whole-block route of about two hours, and the ECO of release 1.1
        needs a route of the changed nets alone.
      - serious
      - See section 6.3.
-     - Run r23, section 5: the route of the changed nets ran on the
-       routed database (65 nets, no router violation), but its DRC repair
-       did not converge. Open.
+     - Run r23, section 5: the DRC repair by obstructions did not
+       converge. Runs r24 to r26 (``runs/r26_release11.rst``): the
+       router's corner-spacing misses against held wires were found and
+       confirmed with the flow's KLayout deck, and r26's incremental
+       repair routed 69 nets in three rounds with no new marker that
+       names a held net. Its sign-off is in that record.
    * - E5
      - Open aims: register skew 60.8 ps at SS against about 50 ps (C1),
        the pass-through band's tracks not reserved (C5), CI 31.6 minutes
@@ -783,10 +788,10 @@ of both releases. The faults it showed are listed below.
      - moderate
      - The ECO route holds one database and routes only the changed
        nets. On r23's globally routed database it peaked at 5.2 GB at 4
-       threads. On the routed database it ran beside 1.0's sign-off, but
-       its peak was not recorded.
-     - Run r23, sections 3.3 and 5. Peak on a routed database not
-       measured.
+       threads. On the routed database, beside 1.0's sign-off, the
+       router's peak was 6.0 GB at 12 threads (r26).
+     - Run r23, section 3.3; run r26 (``runs/r26_release11.rst``,
+       section 4).
    * - P5
      - The goals cannot catch a patch that copies far more than it
        should: if filler cells counted as added, ``cells_added`` would be

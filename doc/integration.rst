@@ -507,11 +507,29 @@ LEF abstract                    same pins; the obstruction follows the final
                                 layout
 register map                    STATUS bit 1 added; every other field as in
                                 1.0
-standard cells                  33 added and 4 removed by the ECO's patch
-                                (run r23)
-timing, power and IR drop       not yet measured on a 1.1 layout
+standard cells                  33 added and 4 removed by the ECO's patch,
+                                none moved or resized; 100,470 placed cells
+                                (run r26)
+worst setup and hold            setup +3.1 ps at SS, hold +2.8 ps at FF in
+                                both modes, as on the 1.0 layout of the same
+                                run (r26)
+clock tree                      unchanged: register skew 62.3 ps at SS and
+                                49.2 ps at FF, mean insertion 395.5 and
+                                241.2 ps, SRAM lead 49.8 and 32.6 ps (r26)
+port timing budgets             slacks within 0.5 ps of the 1.0 layout of
+                                the same run
+                                (``runs/r26_datasheet_timing.txt`` against
+                                ``runs/r26_datasheet_timing_1_0.txt``)
+power and IR drop               90.18 mW on the workload at TT; IR drop
+                                0.49% on VDD and 0.50% on VSS (r26)
 ==============================  ==============================================
 
-No 1.1 layout has been signed off yet, so sections 2 to 12 still give
-the figures of release 1.0.
+Sections 2 to 12 give the figures of release 1.0 from run r21. The 1.1
+layout of run r26 and the 1.0 layout that it was made from (run r23's
+rebuild of c718b35) differ from r21's layout from its place stage on, so
+their figures differ from sections 2 to 12 by a few picoseconds: setup
++3.1 ps against r21's +3.0 ps, hold at FF +2.8 ps against +0.4 ps,
+register skew at SS 62.3 ps against 60.8 ps. The datasheet timing tables
+of 1.1, printed by ``scripts/datasheet_timing.py`` from its sign-off,
+clock reports and views, are ``runs/r26_datasheet_timing.txt``.
 

@@ -150,27 +150,46 @@ File                                                                   Content  
 6.3 State
 ---------
 
-Release 1.1 is not released and not signed off. The runs behind this
-section are listed below.
+Release 1.1 is signed off by run r26 (commit 4c5e5db, record
+``runs/r26_release11.rst``); later commits change only documents and
+records. The commands behind this section are listed below.
 
 ==================================  ==================================================  =======
 Command                             Result                                              Run
 ==================================  ==================================================  =======
+``make signoff`` (both levels)      exit 0 in 1 h 29 min with every 1.0 stage up to     r26
+                                    date; ``SIGNOFF PASS poteau_memc_eco1: 29
+                                    passed`` and ``SIGNOFF PASS poteau_memc: 28
+                                    passed``; every own check passed on both
+                                    layouts
+1.1 ECO stage                       33 cells added, 4 removed, none moved or resized;   r26
+                                    69 nets routed in three rounds, no new router DRC
+                                    marker naming a held net; 2,164 s
+1.1 timing (sign-off)               setup +3.1 ps at SS, hold +2.8 ps at FF, both       r26
+                                    modes, TNS 0
+1.1 views                           ``check_views.py`` passed (28 ports, 1,516 bits)    r26
 1.1 sign-off, function checks       lock, design, bench (16 items), coverage and        --
                                     mutants passed; ``block_cycles`` 45
 1.1 sign-off, ``--early`` on its    SIGNOFF PARTIAL; lock, constrained, exceptions      --
 synthesised netlist                 and sdc passed
 ``eco/check_size_mutants.sh``       7 of 7 faults caught                                --
 ``.ci/run`` in a new clone          every step passed in 43.4 minutes (bf70ba8)         --
-ECO patch and route on placed and   33 cells added, 4 removed, 64 nets routed with      r23
-globally routed databases           0 violations
-ECO on r23's routed database        patch as above; first route 65 nets with one held   r23
-                                    net released, 0 router violations; 18 new DRC
-                                    markers, and the repair round left 2 shorts
 ==================================  ==================================================  =======
 
 The function checks ran as ``signoff run signoff/poteau_memc_eco1.toml
---only lock,design,bench,coverage,mutants``. The ECO's route on the
-routed 1.0 database did not finish, so no 1.1 layout, views or sign-off
-exist yet.
-``make signoff`` of both levels from a clean checkout has not been run.
+--only lock,design,bench,coverage,mutants``. ``make signoff`` of both
+levels from an empty build folder in one run has not been made: run r23
+built the 1.0 stages from empty and r26 took the rest (section 6.4).
+
+6.4 Open in 1.1
+---------------
+
+* No single ``make signoff`` from an empty build folder of both levels
+  (about 6 h 36 min from r23's and r26's times together).
+* Register skew 62.3 ps at SS against about 50 ps, the pass-through band's
+  tracks not reserved, and CI at 43.4 minutes against 20, as in 1.0
+  (design review, finding E5).
+* Sign-off's DRC draws 99 of the die's 494 windows. Around the ECO's
+  route, the flow's KLayout deck was run on clips at the 23 places where
+  the route's repair found markers (run r26, section 4); the rest of the
+  ECO's window was not checked by the deck.

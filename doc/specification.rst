@@ -755,4 +755,6 @@ a violation after the last pass, on a changed net without a wire, and on
 any new marker that names a held or supply net, is a short or is of a type
 that the check of the patched database does not show. New markers between
 routed nets of the kinds that the check also shows on 1.0's route are
-listed in ``reports/eco1_new_markers.txt``.
+listed in ``build/flow/reports/asap7/poteau_memc/eco1/eco1_new_markers.txt``.
+In run r26 the route routed 69 nets in three rounds (64 changed nets and
+five released held nets) and left four such markers, at one via.

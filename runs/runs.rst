@@ -61,6 +61,13 @@ section that follows the table. Run r23 is another ``make signoff`` of
 c718b35 from an empty build folder, whose routed database is the start of
 the release 1.1 ECO (record ``runs/r23_eco1.rst``). Its figures are
 those of its eco stage, and its sign-off was stopped with the session.
+Runs r24 to r27 are in ``runs/r26_release11.rst``. r24, r25 and r26 are
+``make signoff`` of both levels in new checkouts whose build folders were
+copies of r23's, so that every 1.0 stage was up to date; r24 and r25
+stopped in the ECO's route repair and were ended before their sign-off
+finished. The figures of r26 are its 1.1 sign-off. r27 is a ``make
+signoff`` from an empty build folder beside them, which was ended with the
+session; its figures are those of the last stage it finished.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -92,6 +99,11 @@ r20    7af35d6         sign-off, route  +3.1      0          -1.2 FF     0      
 r21    21954da         sign-off, PASS   +3.0      0          +0.4 FF     0         0 + 0      14,155
 r22    c718b35         sign-off, PASS   +4.1      0          +2.4 FF     0         0 + 0      --
 r23    c718b35         eco stage        +3.1      0          +2.8 FF     0         0          --
+r24    87b9300         1.1 ECO route    --        --         --          --        --         --
+r25    f7c2cd5         1.1 ECO route    --        --         --          --        --         --
+r26    4c5e5db         1.1 sign-off,    +3.1      0          +2.8 FF     0         0 + 0      14,149
+                       PASS
+r27    87b9300         cts (1.0)        --        --         --          --        --         --
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 
 Run r22

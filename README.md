@@ -13,8 +13,8 @@ at the slow corner.
 
 | Release | Commit | Content | State |
 |---|---|---|---|
-| 1.0 | c718b35 | the block as first handed off | signed off by r21 and again by r22 |
-| 1.1 | not released | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | **not signed off**: the ECO has not yet run through sign-off |
+| 1.0 | c718b35 | the block as first handed off | signed off by r21, r22 and r26 |
+| 1.1 | the commit that names it below | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | signed off by r26 (run commit 4c5e5db) |
 
 The repository carries no tags, so each release is named by its commit.
 Release 1.0 stays buildable beside 1.1: its RTL, testbench and flow
@@ -24,13 +24,16 @@ off both levels.
 
 ## Release 1.1
 
-Release 1.1 is not released and **not signed off**. Its function, bench,
-ECO scripts and sign-off configuration are in place. Its function checks
-pass (`signoff run signoff/poteau_memc_eco1.toml --only
-lock,design,bench,coverage,mutants` and `--early` on its synthesised
-netlist). The ECO's patch and route steps have run on r23's placed,
-globally routed and routed databases, and on the routed one the route's
-DRC repair did not converge (open items below).
+Release 1.1 of `poteau_memc` is **signed off**. Run r26
+(`runs/r26_release11.rst`), a `make signoff` of commit 4c5e5db in a new
+checkout, gave `SIGNOFF PASS poteau_memc_eco1: 29 passed` (antenna,
+rebuilt, levels, faults and record not applicable) and `SIGNOFF PASS
+poteau_memc: 28 passed`, and every own check passed on both final
+layouts. Its build folder was a copy of run r23's, which had built every
+1.0 stage of c718b35 from an empty folder, so every 1.0 stage was up to
+date and the run took 1 h 29 min: the 1.1 synthesis, the ECO, 1.1's
+views, and both levels' sign-off and own checks. Later commits change
+only documents and records. Release 1.0 is commit c718b35.
 
 ### What changed from 1.0
 
@@ -51,39 +54,56 @@ DRC repair did not converge (open items below).
 * The ECO stage (`make eco1`) copies the changed cone into 1.0's routed
   database by register name, removes the gates that no longer drive
   anything, places the new cells with every other cell locked and routes
-  only the nets whose pins changed, with every other wire held. It is
-  signed off by `signoff/poteau_memc_eco1.toml` (level
-  `poteau_memc_eco1`) against the same limits, with a `[frozen]` table
-  that holds ports, pins, pin order, outline, placement and clock tree to
-  1.0.
+  only the nets whose pins changed, with every other wire held. The
+  router does not check corner spacing against held wires, so the route
+  is checked with the router's DRC against the patched database and
+  repaired in rounds (specification, section 12.3). It is signed off by
+  `signoff/poteau_memc_eco1.toml` (level `poteau_memc_eco1`) against the
+  same limits, with a `[frozen]` table that holds ports, pins, pin order,
+  outline, placement and clock tree to 1.0.
+* The hand-off views are in `build/views_eco1`, and the pins, outline and
+  clock tree of the LEF are those of 1.0 (`doc/release_notes.rst`,
+  section 6).
 
 ### Targets of 1.1
 
-No layout of 1.1 has been signed off yet, so its targets stand unmeasured.
-Its own targets are the goals of `signoff/poteau_memc_eco1.toml`: at
-most 40 cells added and 10 removed, no start cell moved or resized, at
-most 200 nets routed again (0.2% of about 103,000), and at most one hour
-from 1.0's database to 1.1's views (the own check `eco_time`).
+Each figure is from run r26 at commit 4c5e5db. The 1.0 figures of the
+same run are in its record, section 5.
+
+| Target | Specification or goal | Measured |
+|---|---|---|
+| core clock at SS, after routing | 941.18 ps, WNS >= 0 | +3.1 ps (1.0 in r26: +3.1 ps); TT +144.1, FF +211.2 ps; shift +4,089.1 ps at SS; TNS 0 in every mode and corner |
+| hold at SS, TT and FF, both modes | met | +15.9, +9.0 and +2.8 ps in both modes (as 1.0); TNS 0 |
+| cells added by the ECO | at most 40 | 33 |
+| cells removed | at most 10 | 4 (the gates of the old STATUS bit 1 input) |
+| start cells moved or resized | none | 0 and 0 |
+| nets routed again | at most 200 (0.2% of about 101,700) | 85 by sign-off's count: the 69 nets that the route script routed, the 4 nets of the removed gates, and 6 `scan_out` nets that the finish stage renames, as in 1.0, under both names |
+| ECO stage, 1.0's database to 1.1's views | at most 1 h | 2,803 s (eco1 2,164, finish 49, gds 24, views 566) |
+| ECO and both levels' views and sign-off after 1.0's eco stage | at most 1 h 30 min | 1 h 29 min (`make signoff` with every 1.0 stage up to date) |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged; the four removed gates listed under `except` |
+| router markers and shorts | none | none; LVS 0 shorts, 0 of 101,732 nets open |
+| DRC | none | 0 on the 99 windows that sign-off drew; the flow's deck on clips around the 23 places of the route's repair markers found none |
+| static IR drop per rail | at most 3% | VDD 0.49%, VSS 0.50% |
+| register skew at SS after routing | about 50 ps | 62.3 ps at SS, 49.2 ps at FF (as 1.0 in r26) |
+| power, workload at TT | -- | 90.18 mW (1.0: 90.18 mW) |
+| placed cells, utilisation, SLVT share | SLVT at most 32% | 100,470; 57.4%; 18.8% |
+| views | `check_views.py` passes | 28 ports, 1,516 bits agree in LEF, both Liberty files and the netlist |
 
 ### Open in 1.1
 
-* The ECO route on a routed 1.0 database does not yet finish. On run
-  r23's database the patch worked (33 cells added, 4 removed, 64 nets),
-  and the route's first start released one held net whose wire lay over
-  a new pin and routed 65 nets with no router violation. The router's DRC
-  then found 18 new markers (corner spacing between new and held wires),
-  and the repair round's M2 obstructions next to two pins left two shorts,
-  so no 1.1 layout, views or sign-off exist yet (`runs/r23_eco1.rst`,
-  section 5).
-* `make signoff` of both levels from a clean checkout, and its aim of at
-  most 1 h 30 min for the ECO and 1.1's views and sign-off after 1.0's
-  eco stage.
-* The ECO route's peak memory on a routed database, which decides whether
-  it may run beside 1.0's sign-off (finding P4).
-* Timing, power and IR drop of the 1.1 layout, and what the ECO costs of
-  1.0's thin margins (finding E3).
-* CI took 43.4 minutes in a local run with the 1.1 jobs added, further
-  from the 20-minute aim (finding E5).
+* `make signoff` of both levels from an empty build folder in one run has
+  not been made. r23 built 1.0's stages from empty (5 h 07 min to its eco
+  stage), and r26 took the rest (1 h 29 min), about 6 h 36 min together.
+  Run r27 started one from empty beside r26 and was ended with the
+  session; its build folder holds the stages that it finished.
+* Register skew 62.3 ps at SS against the aim of about 50 ps (C1), the
+  pass-through band's tracks not reserved (C5), and CI at 43.4 minutes
+  against 20 (C11), as listed in finding E5.
+* The ECO route's repair leaves four markers of the router's DRC at one
+  via of `u_regs.eco1_net3`, on a line where the check reports many
+  markers on 1.0's own route; the flow's deck finds nothing there.
+* The ECO stage is close to its one-hour aim only because the route
+  repair converged in three rounds; each round costs 5 to 6 minutes.
 
 ## Release 1.0
 
@@ -97,7 +117,9 @@ results gave `SIGNOFF PASS poteau_memc: 29 passed; not applicable: frozen, anten
 f94ad15, and at the release commit every stage of that build folder is
 up to date (the record, section 9). Run r22, a `make signoff` from a new
 checkout of c718b35 on another machine of the same kind, gave `SIGNOFF
-PASS` again in 6 h 05 min (`runs/runs.rst`). The hand-off files and how
+PASS` again in 6 h 05 min (`runs/runs.rst`), and run r26 signed off r23's
+rebuild of it beside 1.1 (`SIGNOFF PASS poteau_memc: 28 passed`, setup
++3.1 ps at SS, hold +2.8 ps at FF). The hand-off files and how
 to build them are listed in `doc/release_notes.rst`, and
 `doc/integration.rst` is the integration datasheet.
 
@@ -271,7 +293,8 @@ STAGE` runs a stage in a separate variant folder from a copied database.
 stage runs at `NUM_CORES` threads (4), detailed routing and the eco route
 at `ROUTE_CORES` (12), and results repeat exactly only at the same counts.
 Detailed routing and the eco route each need about 30 to 40 GB of memory,
-so nothing large should run beside them on a 48 GB machine.
+so nothing large should run beside them on a 48 GB machine. The 1.1 ECO's
+route holds one database and peaked at 6.0 GB (r26).
 
 On the current flow the stages took, in run r21 (`make signoff` from an
 empty build folder): synthesis 3.4 min, global placement 24.5 min,
