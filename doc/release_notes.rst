@@ -162,6 +162,9 @@ Command                             Result                                      
                                     passed`` and ``SIGNOFF PASS poteau_memc: 28
                                     passed``; every own check passed on both
                                     layouts
+``signoff run ... --release`` on    ``SIGNOFF PASS poteau_memc_eco1: 30 passed`` and    r26
+r26's results, both levels          ``SIGNOFF PASS poteau_memc: 29 passed``, each
+                                    record 17 of 17 figures
 1.1 ECO stage                       33 cells added, 4 removed, none moved or resized;   r26
                                     69 nets routed in three rounds, no new router DRC
                                     marker naming a held net; 2,164 s

@@ -318,4 +318,9 @@ what two full sign-offs at once need.
 The 1.0 run ended with ``SIGNOFF PASS poteau_memc: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults`` after 2,200 s, its
 record check comparing 17 of 17 figures with ``runs/signoff.csv`` as r26
-wrote it. The 1.1 run was started again alone at 07:09.
+wrote it. The 1.1 run, started again at 07:09 with only r27's global
+route beside it, ended with ``SIGNOFF PASS poteau_memc_eco1: 30 passed;
+not applicable: antenna, rebuilt, levels, faults`` after 1,849 s, its
+record check comparing 17 of 17 figures. The verdict lines of both runs,
+both levels' own-check summaries, the ECO's timing report and its
+remaining new markers are in ``runs/r26_signoff.txt``.

@@ -29,7 +29,10 @@ Release 1.1 of `poteau_memc` is **signed off**. Run r26
 checkout, gave `SIGNOFF PASS poteau_memc_eco1: 29 passed` (antenna,
 rebuilt, levels, faults and record not applicable) and `SIGNOFF PASS
 poteau_memc: 28 passed`, and every own check passed on both final
-layouts. Its build folder was a copy of run r23's, which had built every
+layouts. On its results, `signoff run signoff/poteau_memc_eco1.toml
+--release` gave `SIGNOFF PASS poteau_memc_eco1: 30 passed` (the record
+compared, 17 of 17 figures) and 1.0's `--release` gave `SIGNOFF PASS
+poteau_memc: 29 passed`. Its build folder was a copy of run r23's, which had built every
 1.0 stage of c718b35 from an empty folder, so every 1.0 stage was up to
 date and the run took 1 h 29 min: the 1.1 synthesis, the ECO, 1.1's
 views, and both levels' sign-off and own checks. Later commits change
