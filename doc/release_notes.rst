@@ -150,9 +150,9 @@ File                                                                   Content  
 6.3 State
 ---------
 
-Release 1.1 is signed off by run r26 (commit 4c5e5db, record
-``runs/r26_release11.rst``); later commits change only documents and
-records. The commands behind this section are listed below.
+Release 1.1 is commit 2c44b98. It is signed off by run r26 (commit
+4c5e5db, record ``runs/r26_release11.rst``); from 4c5e5db to 2c44b98 only
+documents, records and ``runs/signoff.csv`` changed. The commands behind this section are listed below.
 
 ==================================  ==================================================  =======
 Command                             Result                                              Run

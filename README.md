@@ -14,7 +14,7 @@ at the slow corner.
 | Release | Commit | Content | State |
 |---|---|---|---|
 | 1.0 | c718b35 | the block as first handed off | signed off by r21, r22 and r26 |
-| 1.1 | the commit that names it below | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | signed off by r26 (run commit 4c5e5db) |
+| 1.1 | 2c44b98 | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | signed off by r26 (run commit 4c5e5db) |
 
 The repository carries no tags, so each release is named by its commit.
 Release 1.0 stays buildable beside 1.1: its RTL, testbench and flow
@@ -24,7 +24,8 @@ off both levels.
 
 ## Release 1.1
 
-Release 1.1 of `poteau_memc` is **signed off**. Run r26
+Release 1.1 of `poteau_memc` is commit 2c44b98, and it is **signed
+off**. Run r26
 (`runs/r26_release11.rst`), a `make signoff` of commit 4c5e5db in a new
 checkout, gave `SIGNOFF PASS poteau_memc_eco1: 29 passed` (antenna,
 rebuilt, levels, faults and record not applicable) and `SIGNOFF PASS
@@ -35,8 +36,9 @@ compared, 17 of 17 figures) and 1.0's `--release` gave `SIGNOFF PASS
 poteau_memc: 29 passed`. Its build folder was a copy of run r23's, which had built every
 1.0 stage of c718b35 from an empty folder, so every 1.0 stage was up to
 date and the run took 1 h 29 min: the 1.1 synthesis, the ECO, 1.1's
-views, and both levels' sign-off and own checks. Later commits change
-only documents and records. Release 1.0 is commit c718b35.
+views, and both levels' sign-off and own checks. From 4c5e5db to 2c44b98
+only documents, records and `runs/signoff.csv` (as r26's `--record`
+wrote it) changed. Release 1.0 is commit c718b35.
 
 ### What changed from 1.0
 
