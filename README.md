@@ -25,17 +25,16 @@ off both levels.
 ## Release 1.1
 
 Release 1.1 of `poteau_memc` is commit 2c44b98, and it is **signed
-off**. Run r26
-(`runs/r26_release11.rst`), a `make signoff` of commit 4c5e5db in a new
-checkout, gave `SIGNOFF PASS poteau_memc_eco1: 29 passed` (antenna,
+off**. Run r26 (`runs/r26_release11.rst`), a `make signoff` of commit
+4c5e5db in a new checkout, gave `SIGNOFF PASS poteau_memc_eco1: 29 passed` (antenna,
 rebuilt, levels, faults and record not applicable) and `SIGNOFF PASS
 poteau_memc: 28 passed`, and every own check passed on both final
 layouts. On its results, `signoff run signoff/poteau_memc_eco1.toml
 --release` gave `SIGNOFF PASS poteau_memc_eco1: 30 passed` (the record
 compared, 17 of 17 figures) and 1.0's `--release` gave `SIGNOFF PASS
-poteau_memc: 29 passed`. Its build folder was a copy of run r23's, which had built every
-1.0 stage of c718b35 from an empty folder, so every 1.0 stage was up to
-date and the run took 1 h 29 min: the 1.1 synthesis, the ECO, 1.1's
+poteau_memc: 29 passed`. Its build folder was a copy of run r23's, which
+had built every 1.0 stage of c718b35 from an empty folder, so every 1.0
+stage was up to date and the run took 1 h 29 min: the 1.1 synthesis, the ECO, 1.1's
 views, and both levels' sign-off and own checks. From 4c5e5db to 2c44b98
 only documents, records and `runs/signoff.csv` (as r26's `--record`
 wrote it) changed. Release 1.0 is commit c718b35.
@@ -107,8 +106,12 @@ same run are in its record, section 5.
 * The ECO route's repair leaves four markers of the router's DRC at one
   via of `u_regs.eco1_net3`, on a line where the check reports many
   markers on 1.0's own route; the flow's deck finds nothing there.
-* The ECO stage is close to its one-hour aim only because the route
-  repair converged in three rounds; each round costs 5 to 6 minutes.
+* The ECO stage met its one-hour aim with 13 minutes to spare after
+  three route rounds; each further round costs 5 to 6 minutes.
+* In r26 the two levels' sign-offs did not overlap in time, so `make
+  signoff` has not shown the memory of two whole sign-offs at once. Two
+  `--release` runs side by side, beside a global route, ran out of the
+  machine's 48 GB (r26's record, section 8).
 
 ## Release 1.0
 
