@@ -29,7 +29,8 @@ r25    f7c2cd5  04:03:18     ``make signoff``; stopped after three repair
 r26    4c5e5db  04:47:48     ``make signoff`` of both levels (sections 4
                              to 6), then ``--release`` (section 8)
 r27    87b9300  04:02:34     ``make signoff`` from an empty build folder,
-                             beside the others (section 7)
+                             beside the others, ended in its detailed
+                             route (section 7)
 =====  =======  ===========  =============================================
 
 All times are of 27 December 2026.
@@ -300,7 +301,18 @@ synth      269       387
 gpl        2,117     3,730
 place      428       688
 cts        1,346     1,601
+grt        5,440     8,472
 =========  ========  ========
+
+Its global route ended at 08:12:03 with setup at SS -84.3 ps before repair
+(334 endpoints, TNS -5,149.4 ps) and +3.9 ps after it, hold +7.5 ps (+6.7
+ps with the scan ports free), no pin over the slew limit and 106,095
+instances. These are r21's figures at the same point to the tenth of a
+picosecond and the instance, where r23 had +11.2 ps and 106,005: the
+place stage, which does not repeat exactly (1.0's open items), went r21's
+way this time. Its detailed route started at 08:12 and was ended with the
+session, so r27 has no routed database, ECO or sign-off. Its build folder
+(``/var/cache/poteau/clean11``) holds every stage to the global route.
 
 8 Release bars
 ==============
@@ -324,3 +336,13 @@ not applicable: antenna, rebuilt, levels, faults`` after 1,849 s, its
 record check comparing 17 of 17 figures. The verdict lines of both runs,
 both levels' own-check summaries, the ECO's timing report and its
 remaining new markers are in ``runs/r26_signoff.txt``.
+
+9 State at the end of the record
+================================
+
+Both levels are signed off by r26, and both pass ``--release`` on its
+results. Not run: a ``make signoff`` of both levels from an empty build
+folder in one run (r27 was ended in its detailed route); the flow's
+KLayout deck over the whole of the ECO's window (only clips at the repair
+markers, section 4); two whole sign-offs at the same time in ``make
+signoff``.

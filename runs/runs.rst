@@ -103,7 +103,7 @@ r24    87b9300         1.1 ECO route    --        --         --          --     
 r25    f7c2cd5         1.1 ECO route    --        --         --          --        --         --
 r26    4c5e5db         1.1 sign-off,    +3.1      0          +2.8 FF     0         0 + 0      14,149
                        PASS
-r27    87b9300         cts (1.0)        --        --         --          --        --         --
+r27    87b9300         global route     +3.9      0          +7.5        0         --         --
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 
 Run r22
