@@ -310,8 +310,10 @@ ps with the scan ports free), no pin over the slew limit and 106,095
 instances. These are r21's figures at the same point to the tenth of a
 picosecond and the instance, where r23 had +11.2 ps and 106,005: the
 place stage, which does not repeat exactly (1.0's open items), went r21's
-way this time. Its detailed route started at 08:12 and was ended with the
-session, so r27 has no routed database, ECO or sign-off. Its build folder
+way this time. Its detailed route started at 08:12 and was stopped at
+08:30 (29 GB and rising), since it could not end before the session and
+a local CI run needed the memory; so r27 has no routed database, ECO or
+sign-off. Its build folder
 (``/var/cache/poteau/clean11``) holds every stage to the global route.
 
 8 Release bars

@@ -98,8 +98,8 @@ same run are in its record, section 5.
 * `make signoff` of both levels from an empty build folder in one run has
   not been made. r23 built 1.0's stages from empty (5 h 07 min to its eco
   stage), and r26 took the rest (1 h 29 min), about 6 h 36 min together.
-  Run r27 started one from empty beside r26 and was ended with the
-  session in its detailed route; its build folder holds every stage to
+  Run r27 started one from empty beside r26 and was stopped 18 minutes
+  into its detailed route, which could not end within the session; its build folder holds every stage to
   the global route, whose figures equal r21's (+3.9 ps setup, +7.5 ps
   hold, 106,095 instances).
 * Register skew 62.3 ps at SS against the aim of about 50 ps (C1), the
