@@ -177,6 +177,14 @@ module memc_regs (
         .q       (config_seed)
     );
 
+    // FRAME_SIZE outside the supported range
+    wire width_invalid = (config_width_blocks[1:0] != 2'd0)
+                       | (config_width_blocks < 9'd32)
+                       | (config_width_blocks > 9'd320);
+    wire height_invalid = (config_height_blocks < 8'd2)
+                        | (config_height_blocks > 8'd180);
+    wire size_invalid = width_invalid | height_invalid;
+
     reg [31:0] read_value;
 
     always @(*) begin
@@ -185,7 +193,7 @@ module memc_regs (
             WORD_FRAME_SIZE: read_value = {8'd0, config_height_blocks, 7'd0, config_width_blocks};
             WORD_PENALTY:    read_value = {22'd0, config_penalty};
             WORD_SEED:       read_value = {16'd0, config_seed};
-            WORD_STATUS:     read_value = {frame_pairs_completed, 15'd0, frame_pair_active};
+            WORD_STATUS:     read_value = {frame_pairs_completed, 14'd0, size_invalid, frame_pair_active};
             default:         read_value = 32'd0;
         endcase
     end
