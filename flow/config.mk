@@ -15,7 +15,7 @@ export DESIGN_NAME     = poteau_memc
 export DESIGN_NICKNAME = poteau_memc
 
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
-FLOW_SDC  ?= $(PROJECT_ROOT)/constraints/func.sdc
+FLOW_SDC  ?= $(PROJECT_ROOT)/constraints/func_fast.sdc
 
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE      = $(FLOW_SDC)
@@ -46,7 +46,7 @@ export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
-export ABC_CLOCK_PERIOD_IN_PS = 941
+export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # slang reads the RTL's immediate assertions and leaves them out.
 export SYNTH_HDL_FRONTEND = slang

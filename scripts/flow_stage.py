@@ -60,7 +60,7 @@ def rtl_files():
 
 
 def sdc_file():
-    return os.environ.get("FLOW_SDC", str(ROOT / "constraints" / "func.sdc"))
+    return os.environ.get("FLOW_SDC", str(ROOT / "constraints" / "func_fast.sdc"))
 
 
 def openroad(script, threads=None):
