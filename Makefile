@@ -74,61 +74,17 @@ views: gds
 	$(STAGE) views
 
 # ======================================================================
-# Release 1.1, an ECO on release 1.0's routed database
+# Sign-off of both speed grades
 # ======================================================================
 
-# The patched copy of the sources, rebuilt on every call
-ECO1_SRC  = build/eco1/src
-ECO1_FLOW = FLOW_VARIANT=eco1 RTL_FILES="$(sort $(wildcard $(CURDIR)/$(ECO1_SRC)/rtl/*.v))"
-ECO1_DB   = $(CURDIR)/build/flow/results/asap7/poteau_memc/eco1/6_final.odb
+# One layout, signed off at 1.0625 GHz (poteau_memc) and then at 1.2 GHz
+# (poteau_memc_fast). The own checks run once, beside the first level,
+# with their summary in build/signoff_own/summary.txt. Releases 1.0 and
+# 1.1 are rebuilt from their own commits (README).
+.PHONY: signoff
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views
-
-# The copy is replaced only when its content changed, since CI reads it
-# from jobs that run beside the 1.1 synthesis.
-eco1-src:
-	rm -rf $(ECO1_SRC).new
-	mkdir -p $(ECO1_SRC).new
-	cp -r rtl tb $(ECO1_SRC).new/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC).new < eco/poteau_memc_eco1.patch
-	if diff -r -q $(ECO1_SRC).new $(ECO1_SRC) >/dev/null 2>&1; then \
-	    rm -rf $(ECO1_SRC).new; \
-	else \
-	    rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC); \
-	fi
-
-eco1-synth: eco1-src
-	$(ECO1_FLOW) $(STAGE) synth
-	$(ECO1_FLOW) $(STAGE) netlist
-
-# The ECO alone, from 1.0's database after its eco stage
-eco1: eco1-synth eco
-	$(ECO1_FLOW) $(STAGE) eco1
-	$(ECO1_FLOW) $(STAGE) finish
-	$(ECO1_FLOW) $(STAGE) gds
-
-eco1-views: eco1
-	$(ECO1_FLOW) VIEWS_DB=$(ECO1_DB) VIEWS_DIR=$(CURDIR)/build/views_eco1 $(STAGE) views
-
-# ======================================================================
-# Sign-off of both releases
-# ======================================================================
-
-# Release 1.0 to its eco stage first. Then 1.0's views, sign-off and own
-# checks run beside the ECO, and 1.1's after it, with summaries in
-# build/signoff_own/summary.txt and build/signoff_own_eco1/summary.txt.
-.PHONY: signoff signoff-base signoff-eco1
-
-# -k lets one level's sign-off run to its end when the other fails.
-signoff:
-	$(MAKE) eco eco1-synth
-	$(MAKE) -k -j 2 signoff-base signoff-eco1
-
-signoff-base: views
+signoff: views
 	bash scripts/signoff_all.sh
-
-signoff-eco1: eco1-views
-	SIGNOFF_LEVEL=eco1 bash scripts/signoff_all.sh
 
 # ======================================================================
 # Continuous integration

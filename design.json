@@ -55,7 +55,7 @@
     "model": "model/memc_model.py",
     "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"],
     "platform": "asap7",
-    "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+    "flow": {"config": "flow/config.mk", "sdc": ["constraints/func_fast.sdc"]},
     "goal": {"figure": "bench_block_cycles", "claimed": null},
     "lineage": {"kind": "own", "documents": []}
 }

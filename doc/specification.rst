@@ -671,62 +671,19 @@ arrival, which covers most of that hold without buffers and costs nothing on
 the read path. cfg_clk has its own small tree for the register-port
 handshake.
 
-12 Release 1.1 ECO
-==================
+12 ECO tooling
+==============
 
-12.1 Method
------------
+Release 1.1 was made as a functional ECO on the routed database of
+release 1.0. Its method, its patch and its sign-off configuration stay in
+its own commit (2c44b98), which builds and signs off both releases. For
+2.0 the functional change of 1.1 is part of the RTL, so the ECO stage, the
+1.1 patch, its netlist compare and its sign-off level are gone from the
+flow. The route of changed nets (``eco/eco_route_nets.tcl`` with its
+helper scripts) stays, because any later ECO on a routed 2.0 database
+needs it: it routes a given list of nets with every other wire held. It
+has not been run since release 1.1.
 
-(1.1) Release 1.1 is built as a functional ECO on the routed database of
-release 1.0 after its eco stage (``5_3_eco.odb``), so that the placement,
-clock tree, pins and outline of 1.0 stay as they are. The 1.0 RTL,
-testbench and flow scripts are unchanged, and ``make`` still builds and
-signs off 1.0. The RTL and testbench change is the patch
-``eco/poteau_memc_eco1.patch``, which ``make eco1-src`` applies to a copy
-in ``build/eco1/src``. The copy is synthesised with the settings of 1.0 in
-the flow variant ``eco1``.
-
-The ECO stage (``make eco1``) runs the steps below.
-
-=====  ============================  ================================================
-Step   Script                        Action
-=====  ============================  ================================================
-1      ``eco/eco1_cones.py``         compares every register, clock-gate and SRAM
-                                     input and every output port of the two
-                                     synthesised netlists by the structure of its
-                                     fan-in cone, and the cones that differ by
-                                     function; stops unless the changed inputs are
-                                     those of ``eco/eco1_expected.txt``
-2      ``eco/eco1_patch.tcl``        creates the new cone's cells, joins its leaves to
-                                     the registers of the same name, moves each
-                                     changed register input to it, removes gates that
-                                     no longer drive anything, and legalises the new
-                                     cells with every other cell locked
-3      ``eco/eco_route_nets.tcl``    routes only the nets that gained or lost a pin,
-                                     with every other net's wires held as fixed metal
-4      ``scripts/extract_spef.tcl``  extraction, then timing before and after
-       ``eco/eco1_report.tcl``
-=====  ============================  ================================================
-
-The finish, GDS and views stages of 1.0 then run in the same variant, and
-``signoff/poteau_memc_eco1.toml`` signs off the result against the same
-limits, with a ``[frozen]`` table that holds ports, pins, pin order,
-outline, placement and clock tree to 1.0's database.
-
-12.2 The change in the netlist
-------------------------------
-
-ABC maps the whole ``memc_regs`` unit again for 1.1, so 106 register
-inputs of the unit differ in structure between the two netlists. 105 of
-them are equal in function over every value of their leaves (at most 20
-each), and only ``u_regs.u_read_data.q[1]`` D differs. Its 1.1 cone has 33
-cells and reads the 17 FRAME_SIZE bits, the six ``cfg_word`` bits and bit 1
-of PENALTY and SEED. In 1.0 that input was driven by four gates of its
-own, which the ECO removes. The ECO adds no register, port, clock or clock
-gate.
-
-12.3 Route of the changed nets
-------------------------------
 
 Before 1.1, an eco route that kept the routed wires read the routed
 database in a fresh session, removed the changed nets' wires and ran the
@@ -755,6 +712,6 @@ a violation after the last pass, on a changed net without a wire, and on
 any new marker that names a held or supply net, is a short or is of a type
 that the check of the patched database does not show. New markers between
 routed nets of the kinds that the check also shows on 1.0's route are
-listed in ``build/flow/reports/asap7/poteau_memc/eco1/eco1_new_markers.txt``.
+listed in the route's work folder (``new_markers.txt``).
 In run r26 the route routed 69 nets in three rounds (64 changed nets and
 five released held nets) and left four such markers, at one via.

@@ -78,16 +78,31 @@ write_list
 # Hold, route, copy and check
 # ======================================================================
 
+proc release { names reason } {
+    foreach name $names {
+        dict set ::listed $name 1
+    }
+    write_list
+    set stream [open $::work/released_nets.txt a]
+    puts $stream [join $names "\n"]
+    close $stream
+    puts "\[INFO ECO\] $reason: [lsort -unique $names] routed again"
+}
+
 # A new cell can land with a pin under a held wire, which only moving that
 # wire clears (r23: a short on M2 between a new cone net and u_regs._013_).
 # The held nets that a leftover router violation names are released, routed
 # with the listed ones, and the route starts again, at most three times.
-proc hold_and_route {} {
-    global openroad script_dir work listed releases
+# The first round holds every other wire first (hold 1); later rounds start
+# from the previous round's scratch database and log their releases.
+proc route_with_releases { hold input {reroute_log ""} } {
+    global openroad script_dir work releases
     while {1} {
-        run_step hold $openroad -python -no_init -no_splash -exit \
-            $script_dir/eco_route_hold.py
-        set ::env(ECO_ROUND_IN)  $work/held.odb
+        if { $hold } {
+            run_step hold $openroad -python -no_init -no_splash -exit \
+                $script_dir/eco_route_hold.py
+        }
+        set ::env(ECO_ROUND_IN)  $input
         set ::env(ECO_ROUND_OUT) $work/routed.odb
         set start [clock milliseconds]
         if { ![catch { exec $openroad -no_init -no_splash -exit \
@@ -107,20 +122,14 @@ proc hold_and_route {} {
             fail "route step failed, no result written"
         }
         incr releases
+        if { $reroute_log ne "" } {
+            set stream [open $reroute_log a]
+            puts $stream [join $blocking "\n"]
+            close $stream
+        }
         release $blocking "release $releases: held nets in the way of the route"
         file delete -force $work/blocking_nets.txt
     }
-}
-
-proc release { names reason } {
-    foreach name $names {
-        dict set ::listed $name 1
-    }
-    write_list
-    set stream [open $::work/released_nets.txt a]
-    puts $stream [join $names "\n"]
-    close $stream
-    puts "\[INFO ECO\] $reason: [lsort -unique $names] routed again"
 }
 
 # The router's DRC (check_drc) also reports markers on 1.0's router-clean,
@@ -140,41 +149,13 @@ proc release { names reason } {
 # listed net again from the start found new markers as fast as they
 # cleared them (r24, r25), as did obstructions grown by a track pitch at M2
 # pins (r23: shorts).
-proc incremental_route {} {
-    global openroad script_dir work releases
-    while {1} {
-        set ::env(ECO_ROUND_IN)  $work/routed_previous.odb
-        set ::env(ECO_ROUND_OUT) $work/routed.odb
-        set start [clock milliseconds]
-        if { ![catch { exec $openroad -no_init -no_splash -exit \
-                           $script_dir/eco_route_round.tcl >@ stdout 2>@ stderr }] } {
-            lappend ::step_seconds route [expr { ([clock milliseconds] - $start) / 1000.0 }]
-            return
-        }
-        set blocking {}
-        if { [file readable $work/blocking_nets.txt] } {
-            set stream [open $work/blocking_nets.txt]
-            set blocking [split [string trim [read $stream]] "\n"]
-            close $stream
-        }
-        if { $blocking eq "" || $releases >= 3 } {
-            fail "route step failed, no result written"
-        }
-        incr releases
-        set stream [open $work/round_reroute.txt a]
-        puts $stream [join $blocking "\n"]
-        close $stream
-        release $blocking "release $releases: held nets in the way of the route"
-        file delete -force $work/blocking_nets.txt
-    }
-}
 
 set releases 0
 set windows_checked ""
-hold_and_route
+route_with_releases 1 $work/held.odb
 for {set round 1} {1} {incr round} {
     if { $round > 1 } {
-        incremental_route
+        route_with_releases 0 $work/routed_previous.odb $work/round_reroute.txt
     }
     run_step splice $openroad -python -no_init -no_splash -exit \
         $script_dir/eco_route_splice.py

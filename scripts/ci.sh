@@ -78,36 +78,20 @@ verdict() {
 # These read only the RTL, the bench and the model, and the longest of
 # them, the sign-off run, ends well before the flow.
 step "function checks, beside the flow"
-start signoff_function "sign-off: lock, design, bench, coverage, mutants" \
+start signoff_function "sign-off at 1.0625 GHz: lock, design, bench, coverage, mutants" \
     signoff run signoff/poteau_memc.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out $out/signoff_function
+start signoff_function_fast "sign-off at 1.2 GHz: lock, design, bench" \
+    signoff run signoff/poteau_memc_fast.toml --only lock,design,bench -j 2 \
+    --out $out/signoff_function_fast
 start model "reference model" python3 model/check_model.py
 
 # The sign-off bench runs without the RTL's assertions, so the same runs
-# are repeated here with them on.
+# are repeated here with them on, at both periods.
 start bench_assert "bench with assertions" scripts/run_bench_assert.sh $out/bench_assert
 
 # Four-state simulation: no control output unknown after reset
 start xcheck "four-state reset simulation" env XCHECK_WORK=$out/xcheck scripts/xcheck_sim.sh
-
-# ======================================================================
-# Release 1.1, beside the flow
-# ======================================================================
-
-# The patched copy of the sources is made first, since every 1.1 job
-# reads it. Its layout comes from a routed 1.0 database, so CI checks it
-# as far as its synthesised netlist.
-step "release 1.1 sources"
-make eco1-src
-start signoff_function_eco1 "sign-off of 1.1: lock, design, bench, coverage, mutants" \
-    signoff run signoff/poteau_memc_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out $out/signoff_function_eco1
-start size_mutants "1.1 STATUS bit 1 mutants" eco/check_size_mutants.sh eco/poteau_memc_eco1.json $out/size_mutants
-start xcheck_eco1 "four-state reset simulation of 1.1" \
-    env XCHECK_WORK=$out/xcheck_eco1 scripts/xcheck_sim.sh build/eco1/src/rtl/*.v
-start eco1_early "1.1 synthesis and early sign-off on its netlist" bash -c \
-    "make eco1-synth && signoff run signoff/poteau_memc_eco1.toml --early \
-     build/flow/results/asap7/poteau_memc/eco1/1_synth.v -j 4 --out $out/signoff_early_eco1"
 
 # ======================================================================
 # Flow through global placement
@@ -126,7 +110,7 @@ else
     # Unconstrained endpoints, names that match nothing, unbounded
     # crossings and taps, in both modes at every corner. Six cores give
     # each mode and corner its own timing session.
-    start signoff_early "sign-off: early constraints on $placed" \
+    start signoff_early "sign-off at 1.0625 GHz: early constraints on $placed" \
         signoff run signoff/poteau_memc.toml --early "$placed" -j 6 --out $out/signoff_early
 
     # Outline, utilisation, macros, supplies, pin edges, scan ports and
@@ -137,6 +121,12 @@ else
     start fences_selftest "fence check self-test" scripts/check_fences_selftest.sh "$placed"
 
     verdict signoff_early
+
+    # Each level's early run times its own functional SDC; one at a time
+    # keeps the timing sessions within the machine.
+    start signoff_early_fast "sign-off at 1.2 GHz: early constraints on $placed" \
+        signoff run signoff/poteau_memc_fast.toml --early "$placed" -j 6 --out $out/signoff_early_fast
+    verdict signoff_early_fast
     verdict floorplan
     verdict floorplan_selftest
     verdict fences_selftest
@@ -150,10 +140,7 @@ verdict model
 verdict bench_assert
 verdict xcheck
 verdict signoff_function
-verdict signoff_function_eco1
-verdict size_mutants
-verdict xcheck_eco1
-verdict eco1_early
+verdict signoff_function_fast
 trap - EXIT
 
 if [ ${#failed[@]} -ne 0 ]; then

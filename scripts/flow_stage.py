@@ -21,8 +21,6 @@ WORK = ROOT / "build" / "flow"
 VARIANT_NAME = os.environ.get("FLOW_VARIANT", "base")
 VARIANT = pathlib.PurePath("asap7", "poteau_memc", VARIANT_NAME)
 RESULTS = WORK / "results" / VARIANT
-# Release 1.0's results, which the ECO of release 1.1 starts from
-BASE_RESULTS = WORK / "results" / "asap7" / "poteau_memc" / "base"
 REPORTS = WORK / "reports" / VARIANT
 LOGS = WORK / "logs" / VARIANT
 STAMPS = WORK / "stamps" if VARIANT_NAME == "base" else WORK / "stamps" / VARIANT_NAME
@@ -131,36 +129,6 @@ def eco_commands():
     ]
 
 
-def eco1_commands():
-    """Changed cones into 1.0's routed database, route, extraction, figures."""
-    if VARIANT_NAME != "eco1":
-        sys.exit("flow: the eco1 stage runs in the eco1 variant only (FLOW_VARIANT=eco1)")
-    places = [f"ECO1_START={BASE_RESULTS / '5_3_eco.odb'}", f"ECO1_CONES={RESULTS / 'eco1_cones.tcl'}",
-              f"ECO1_NETS={RESULTS / 'eco1_nets.txt'}", f"ECO1_PATCHED={RESULTS / '5_3_eco1_patch.odb'}"]
-    route = [f"ECO_ROUTE_IN={RESULTS / '5_3_eco1_patch.odb'}", f"ECO_ROUTE_NETS={RESULTS / 'eco1_nets.txt'}",
-             f"ECO_ROUTE_OUT={RESULTS / '5_3_eco.odb'}", f"ECO_ROUTE_WORK={RESULTS / 'eco1_route'}",
-             f"ECO_ROUTE_THREADS={ROUTE_CORES}", "ECO_ROUTE_LAYERS=M2-M7", f"ECO_ROUTE_END_ITER={ROUTE_END_ITER}"]
-    return [
-        [sys.executable, str(ROOT / "eco" / "eco1_cones.py"), "--old", str(BASE_RESULTS / "1_synth.v"),
-         "--new", str(RESULTS / "1_synth.v"), "--libs", *SLOW_LIBS, *MACRO_LIBS,
-         "--out", str(RESULTS / "eco1_cones.tcl"), "--report", str(REPORTS / "eco1_cones.txt"),
-         "--expect", str(ROOT / "eco" / "eco1_expected.txt")],
-        ["env", *places, "openroad", "-exit", "-no_splash", "-threads", NUM_CORES,
-         str(ROOT / "eco" / "eco1_patch.tcl")],
-        ["env", *route, "openroad", "-exit", "-no_splash", "-threads", ROUTE_CORES,
-         str(ROOT / "eco" / "eco_route_nets.tcl")],
-        *[["cp", str(RESULTS / "eco1_route" / name), str(REPORTS / f"eco1_{name}")]
-          for name in ("route_nets.txt", "new_markers.txt", "start_drc.rpt", "result_drc.rpt")],
-        extract_command("5_3_eco.odb", "5_3_eco.spef"),
-        *[["env", f"ECO1_FIGURES_DB={database}", f"ECO1_FIGURES_SPEF={spef}", f"ECO1_FIGURES_OUT={figures}",
-           f"ECO1_CONES={RESULTS / 'eco1_cones.tcl'}",
-           "openroad", "-exit", "-no_splash", "-threads", NUM_CORES, str(ROOT / "eco" / "eco1_report.tcl")]
-          for database, spef, figures in (
-              (BASE_RESULTS / "5_3_eco.odb", BASE_RESULTS / "5_3_eco.spef", REPORTS / "eco1_before.txt"),
-              (RESULTS / "5_3_eco.odb", RESULTS / "5_3_eco.spef", REPORTS / "eco1_after.txt"))],
-    ]
-
-
 def synth_commands():
     return [orfs_make("do-yosys-canonicalize", "do-yosys")]
 
@@ -265,19 +233,6 @@ STAGES = {
         "settings": lambda: [NUM_CORES, ROUTE_CORES, ROUTE_END_ITER],
         "outputs": ["5_3_eco.odb"],
         "commands": eco_commands,
-    },
-    # Release 1.1: the changed cones of the patched RTL on 1.0's routed
-    # database, in the eco1 variant
-    "eco1": {
-        "inputs": lambda: [BASE_RESULTS / "5_3_eco.odb", BASE_RESULTS / "5_3_eco.spef", BASE_RESULTS / "1_synth.v",
-                           RESULTS / "1_synth.v", "eco/eco1_cones.py", "eco/eco1_expected.txt",
-                           "eco/eco1_patch.tcl", "eco/eco_route_nets.tcl", "eco/eco_route_round.tcl",
-                           "eco/eco_route_hold.py", "eco/eco_route_splice.py", "eco/eco_route_wires.py",
-                           "eco/eco_route_drc.tcl", "eco/eco1_report.tcl", "flow/platform.tcl", "flow/corners.tcl",
-                           "scripts/extract_spef.tcl"],
-        "settings": lambda: [NUM_CORES, ROUTE_CORES],
-        "outputs": ["5_3_eco.odb"],
-        "commands": eco1_commands,
     },
     "finish": {
         "inputs": lambda: [RESULTS / "5_3_eco.odb", "flow/finish.tcl", "flow/platform.tcl",

@@ -6,7 +6,8 @@
 # The sign-off bench builds Verilator without --assert, so the design's
 # immediate assertions (write-buffer occupancy, reads per slot, the block
 # capture before the swap, the registered slot decodes) are checked here.
-# Every run of design.json must print BENCH PASS as its last line.
+# Every run of design.json must print BENCH PASS as its last line, at the
+# core_clk period of each speed grade (design.json and design_fast.json).
 
 set -euo pipefail
 
@@ -27,6 +28,13 @@ for name in ["tb/models/fakeram_256x128.v", "tb/models/fakeram7_64x256.v",
 PY
 )
 mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+mapfile -t periods < <(python3 - <<'PY'
+import json
+for name in ("design.json", "design_fast.json"):
+    clocks = json.load(open(name))["clocks"]
+    print([clock["period_ns"] for clock in clocks if clock["port"] == "core_clk"][0])
+PY
+)
 
 if [ ${#runs[@]} -eq 0 ]; then
     echo "run_bench_assert: no runs in design.json" >&2
@@ -44,21 +52,28 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
     exit 1
 }
 
+if [ ${#periods[@]} -ne 2 ]; then
+    echo "run_bench_assert: no core_clk period in design.json or design_fast.json" >&2
+    exit 1
+fi
+
 failed=0
-for plusargs in "${runs[@]}"; do
-    name=$(echo "$plusargs" | tr -c 'a-z0-9_\n' '_')
-    log="$out/run_$name.log"
-    # shellcheck disable=SC2086
-    if ! timeout 300 "$out/obj/Vpoteau_memc_tb" $plusargs +period_ns=0.941176 >"$log" 2>&1; then
-        echo "FAIL  $plusargs (exit status)"
-        failed=1
-    # Verilator's own summary lines start with "- " and follow the bench's
-    elif [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
-        echo "FAIL  $plusargs"
-        failed=1
-    else
-        echo "pass  $plusargs"
-    fi
+for period in "${periods[@]}"; do
+    for plusargs in "${runs[@]}"; do
+        name=$(echo "$plusargs $period" | tr -c 'a-z0-9_\n' '_')
+        log="$out/run_$name.log"
+        # shellcheck disable=SC2086
+        if ! timeout 300 "$out/obj/Vpoteau_memc_tb" $plusargs +period_ns=$period >"$log" 2>&1; then
+            echo "FAIL  $plusargs +period_ns=$period (exit status)"
+            failed=1
+        # Verilator's own summary lines start with "- " and follow the bench's
+        elif [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
+            echo "FAIL  $plusargs +period_ns=$period"
+            failed=1
+        else
+            echo "pass  $plusargs +period_ns=$period"
+        fi
+    done
 done
 
 if [ $failed -ne 0 ]; then

@@ -4,13 +4,13 @@
 # ----------------------------------------------------------------------
 
 # Every check runs even when an earlier one failed, and the script fails
-# at the end when any of them failed or could not run. SIGNOFF_LEVEL
-# picks release 1.0 (base, the default) or the ECO of release 1.1
-# (eco1). For trials on other results, FINAL_NETLIST, FINAL_DB and
-# OWN_OUT replace the inputs and the output folder, and SIGNOFF_ONLY and
-# SIGNOFF_OUT are passed to the sign-off command as --only and --out.
-# The run writes its figures to runs/signoff.csv (--record) unless
-# SIGNOFF_RECORD is 0.
+# at the end when any of them failed or could not run. Both speed grades
+# judge the same layout: poteau_memc at 1.0625 GHz and poteau_memc_fast
+# at 1.2 GHz (SIGNOFF_LEVELS picks fewer). For trials on other results,
+# FINAL_NETLIST, FINAL_DB and OWN_OUT replace the inputs and the output
+# folder, SIGNOFF_ONLY is passed to the sign-off command as --only, and
+# SIGNOFF_OUT holds one folder for each level. The run writes its figures
+# to runs/signoff.csv (--record) unless SIGNOFF_RECORD is 0.
 
 set -uo pipefail
 
@@ -18,33 +18,12 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-level=${SIGNOFF_LEVEL:-base}
-case $level in
-    base)
-        config=signoff/poteau_memc.toml
-        name=poteau_memc
-        views=build/views
-        own_default=build/signoff_own
-        rtl_files=()
-        ;;
-    eco1)
-        config=signoff/poteau_memc_eco1.toml
-        name=poteau_memc_eco1
-        views=build/views_eco1
-        own_default=build/signoff_own_eco1
-        rtl_files=(build/eco1/src/rtl/*.v)
-        ;;
-    *)
-        echo "signoff_all: unknown level $level" >&2
-        exit 2
-        ;;
-esac
-
-results=build/flow/results/asap7/poteau_memc/$level
+read -r -a levels <<<"${SIGNOFF_LEVELS:-poteau_memc poteau_memc_fast}"
+views=build/views
+results=build/flow/results/asap7/poteau_memc/base
 netlist=${FINAL_NETLIST:-$results/6_final.v}
 database=${FINAL_DB:-$results/6_final.odb}
-out=${OWN_OUT:-$own_default}
-signoff_out=${SIGNOFF_OUT:-build/signoff/$name}
+out=${OWN_OUT:-build/signoff_own}
 summary=$out/summary.txt
 mkdir -p "$out"
 rm -f "$summary"
@@ -83,16 +62,23 @@ record() {
 # Sign-off
 # ======================================================================
 
-# The sign-off run goes beside the own checks, and its verdict is read
-# at the end. Exit 0 is SIGNOFF PASS, OPEN (every miss pending) or
+# Two whole sign-offs beside each other need more memory than the
+# machine has, so the levels run one after the other, the first beside
+# the own checks. Exit 0 is SIGNOFF PASS, OPEN (every miss pending) or
 # PARTIAL.
-step "sign-off of $config, beside the own checks"
-signoff_args=()
-[ -z "${SIGNOFF_ONLY:-}" ] || signoff_args+=(--only "$SIGNOFF_ONLY")
-[ -z "${SIGNOFF_OUT:-}" ] || signoff_args+=(--out "$SIGNOFF_OUT")
-[ "${SIGNOFF_RECORD:-1}" = 0 ] || signoff_args+=(--record)
-signoff run "$config" "${signoff_args[@]}" >"$out/signoff.log" 2>&1 &
+signoff_level() {
+    local name=$1
+    local args=()
+    [ -z "${SIGNOFF_ONLY:-}" ] || args+=(--only "$SIGNOFF_ONLY")
+    [ -z "${SIGNOFF_OUT:-}" ] || args+=(--out "$SIGNOFF_OUT/$name")
+    [ "${SIGNOFF_RECORD:-1}" = 0 ] || args+=(--record)
+    signoff run "signoff/$name.toml" "${args[@]}" >"$out/signoff_$name.log" 2>&1
+}
+
+step "sign-off of ${levels[0]}, beside the own checks"
+signoff_level "${levels[0]}" &
 signoff_pid=$!
+signoff_out=${SIGNOFF_OUT:-build/signoff}/${levels[0]}
 
 # ======================================================================
 # Scan and reset
@@ -119,7 +105,7 @@ fi
 record scan_shift_selftest "$figure"
 
 step "four-state reset simulation"
-run xcheck env XCHECK_WORK="$out/xcheck" scripts/xcheck_sim.sh "${rtl_files[@]}"
+run xcheck env XCHECK_WORK="$out/xcheck" scripts/xcheck_sim.sh
 record xcheck "$(sed -n 's/^xcheck_tb: \(no unknown control output.*\)/\1/p' "$out/xcheck.log")"
 
 # ======================================================================
@@ -183,7 +169,7 @@ for corner in slow fast; do
         continue
     fi
     run skew_$corner env SKEW_DB="$database" SKEW_CORNER=$corner SKEW_SPEF="${spef_of[$corner]}" \
-        REPORTS_DIR="$out" FLOW_DIR="$results" FLOW_SDC=constraints/func.sdc NUM_CORES=2 \
+        REPORTS_DIR="$out" FLOW_DIR="$results" FLOW_SDC=constraints/func_fast.sdc NUM_CORES=2 \
         openroad -exit -no_splash -threads 2 scripts/clock_skew_routed.tcl
     figure=$(awk '$1 == "core_clk" && $2 == "flops" { flops = sprintf("core_clk flops: mean %s ps, skew %s ps", $5, $7) }
                   $1 == "mean" && $2 == "SRAM" && $3 == "offset" { offset = $4 }
@@ -194,43 +180,33 @@ for corner in slow fast; do
 done
 
 # ======================================================================
-# ECO stage time
-# ======================================================================
-
-# The specification's aim for the ECO is one hour from 1.0's database to
-# 1.1's views, read from the last entry of each stage in the flow's log.
-if [ "$level" = eco1 ]; then
-    step "ECO stage time"
-    times=build/flow/logs/asap7/poteau_memc/eco1/times.txt
-    status=0
-    figure=$(awk '{ last[$1] = $2 }
-                  END { if (("eco1" in last) && ("finish" in last) && ("gds" in last) && ("views" in last)) {
-                            total = last["eco1"] + last["finish"] + last["gds"] + last["views"]
-                            printf "%.0f s: eco1 %.0f, finish %.0f, gds %.0f, views %.0f (aim 3600 s)",
-                                total, last["eco1"], last["finish"], last["gds"], last["views"] } }' \
-        "$times" 2>/dev/null)
-    total=${figure%% s:*}
-    if [ -z "$figure" ] || [ "$total" -gt 3600 ]; then
-        status=1
-    fi
-    echo "${figure:-no complete stage times in $times}" >"$out/eco_time.log"
-    record eco_time "$figure"
-fi
-
-# ======================================================================
 # Verdict
 # ======================================================================
 
-step "sign-off verdict"
+# verdict NAME: read one level's sign-off log
+verdict() {
+    local name=$1
+    cat "$out/signoff_$name.log"
+    local line
+    line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff_$name.log" | tail -n 1 \
+        | sed -E 's/^(SIGNOFF [A-Z]+) [^:]*: /\1, /; s/; not run: .*//')
+    if [ "$status" -eq 0 ] && ! [[ $line =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]; then
+        status=1
+    fi
+    record "signoff_$name" "$line"
+}
+
+step "sign-off verdict of ${levels[0]}"
 status=0
 wait "$signoff_pid" || status=$?
-cat "$out/signoff.log"
-verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff.log" | tail -n 1 \
-    | sed -E 's/^(SIGNOFF [A-Z]+) [^:]*: /\1, /; s/; not run: .*//')
-if [ "$status" -eq 0 ] && ! [[ $verdict =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]; then
-    status=1
-fi
-record signoff "$verdict"
+verdict "${levels[0]}"
+
+for name in "${levels[@]:1}"; do
+    step "sign-off of $name"
+    status=0
+    signoff_level "$name" || status=$?
+    verdict "$name"
+done
 
 step "summary ($summary)"
 cat "$summary"

@@ -1,58 +1,17 @@
 # ----------------------------------------------------------------------
-# poteau_memc_eco1.toml   Sign-off of release 1.1, an ECO on 1.0
+# common.toml   Sign-off settings that both speed grades share
 # ----------------------------------------------------------------------
 
-# Release 1.0's configuration stays as it was released, so the parts that
-# the two levels share are repeated here.
-include  = "signoff/poteau_memc.limits.toml"
-design   = "eco/poteau_memc_eco1.json"
+# Both levels judge one synthesised netlist, one database and one GDS.
 
 # About 110,000 placed cells and a 257 x 184 um layout, so every tool
 # gets three times its stock time-out.
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/poteau_memc/eco1/1_synth.v"
-odb   = "build/flow/results/asap7/poteau_memc/eco1/6_final.odb"
-gds   = "build/flow/results/asap7/poteau_memc/eco1/6_final.gds"
-
-# ======================================================================
-# Frozen layout of release 1.0
-# ======================================================================
-
-# The ECO starts from 1.0's routed database after its eco stage, before
-# fill, so filler and decap cells are laid again and count as added.
-[frozen]
-start  = "build/flow/results/asap7/poteau_memc/base/5_3_eco.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs._600_", "u_regs._601_", "u_regs._602_", "u_regs._603_"]
-reason = """release 1.1 adds STATUS bit 1 as a functional ECO on the routed 1.0 layout; \
-the four excepted gates formed 1.0's cone of u_read_data.q[1] D alone and drive nothing once \
-the new cone is connected, so the ECO removes them"""
-
-# The ECO's own targets: the 33 cells of the new cone, no start cell
-# moved or resized, and well under 1% of the block's 103,000 nets routed
-# again. Its stage time, at most one hour from 1.0's database to 1.1's
-# views, is an own check of make signoff (eco_time).
-[[goal]]
-figure = "cells_added"
-max    = 40
-
-[[goal]]
-figure = "cells_removed"
-max    = 10
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 200
+synth = "build/flow/results/asap7/poteau_memc/base/1_synth.v"
+odb   = "build/flow/results/asap7/poteau_memc/base/6_final.odb"
+gds   = "build/flow/results/asap7/poteau_memc/base/6_final.gds"
 
 # ======================================================================
 # Macros
@@ -71,18 +30,6 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
-
-# ======================================================================
-# Modes
-# ======================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ======================================================================
 # Ports that the specification's budgets leave out
