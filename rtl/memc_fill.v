@@ -132,8 +132,8 @@ module memc_fill (
 
     wire main_slot    = search_slot | render_slot;
     wire rgb_position = (slot_cycle <= 6'd11) | (slot_cycle >= 6'd40);
-    wire beat_carried = enable & main_slot & rgb_position & ~delivery_done
-                      & (delivery_group <= rgb_group_limit);
+    wire beat_due     = main_slot & rgb_position & ~delivery_done & (delivery_group <= rgb_group_limit);
+    wire beat_carried = enable & beat_due;
 
     wire half_row    = (delivery_row == 8'd0) | (delivery_row == height_blocks);
     wire last_row    = delivery_row == height_blocks;
@@ -207,35 +207,15 @@ module memc_fill (
     wire [5:0] delivery_address = {delivery_line[3] ^ upper_half_flip, delivery_line[2:0], delivery_group[1:0]};
 
     // ==================================================================
-    // Beat in the fill register
-    // ==================================================================
-
-    wire       beat_write;
-    wire       beat_buffered;
-    wire [1:0] beat_colour;
-    wire [5:0] beat_address;
-
-    memc_gated_reg #(
-        .WIDTH       (10),
-        .HAS_RESET   (1),
-        .RESET_VALUE (0)
-    ) u_beat_state (
-        .clk     (clk),
-        .load    (enable),
-        .rst     (rst),
-        .scan_en (scan_en),
-        .d       ({beat_carried, slot_cycle >= 6'd40, delivery_colour, delivery_address}),
-        .q       ({beat_write, beat_buffered, beat_colour, beat_address})
-    );
-
-    // ==================================================================
     // Write buffer
     // ==================================================================
 
-    // One entry per colour takes the beats at q = 40 to 42, the fourth
-    // entry the beat at q = 43. The beat at q = 44 is still in the fill
-    // register at t = 0 and moves into its colour's entry, which that cycle
-    // always writes, so four entries hold the five late beats.
+    // The buffer takes each beat as it is consumed, a cycle ahead of its
+    // write, and the render unit registers the write port beside the RGB
+    // macros. One entry per colour takes the beats at q = 40 to 42, the
+    // fourth entry the beat at q = 43. The beat at q = 44 moves into its
+    // colour's entry in the cycle that issues that entry's write for t = 0,
+    // so four entries hold the five late beats.
     wire [2:0]   entry_valid;
     wire [17:0]  entry_address;
     wire [255:0] entry_data [0:2];
@@ -244,8 +224,10 @@ module memc_fill (
     wire [5:0]   extra_address;
     wire [255:0] extra_data;
 
-    wire buffer_window = slot_cycle <= 6'd2;
-    wire store_beat    = beat_write & beat_buffered;
+    // writes issued at t = 44, 0 and 1 reach the macros at t = 0 to 2
+    wire buffer_window = (slot_cycle <= 6'd1) | (slot_cycle >= 6'd44);
+    wire beat_buffered = slot_cycle >= 6'd40;
+    wire store_beat    = beat_due & beat_buffered;
 
     wire [2:0] direct_write;
     wire [2:0] entry_write;
@@ -256,12 +238,12 @@ module memc_fill (
     genvar colour;
     generate
         for (colour = 0; colour < 3; colour = colour + 1) begin : g_colour
-            assign direct_write[colour] = beat_write & ~beat_buffered & (beat_colour == colour);
+            assign direct_write[colour] = beat_due & ~beat_buffered & (delivery_colour == colour);
             assign entry_write[colour]  = buffer_window & entry_valid[colour] & ~direct_write[colour];
             assign extra_write[colour]  = buffer_window & extra_valid & (extra_colour == colour)
                                         & ~entry_valid[colour] & ~direct_write[colour];
             assign entry_free[colour]   = ~entry_valid[colour] | entry_write[colour];
-            assign store_entry[colour]  = store_beat & (beat_colour == colour) & entry_free[colour];
+            assign store_entry[colour]  = store_beat & (delivery_colour == colour) & entry_free[colour];
 
             memc_gated_reg #(
                 .WIDTH     (256),
@@ -271,7 +253,7 @@ module memc_fill (
                 .load    (enable & store_entry[colour]),
                 .rst     (rst),
                 .scan_en (scan_en),
-                .d       (beat_data),
+                .d       (head_data),
                 .q       (entry_data[colour])
             );
         end
@@ -284,9 +266,9 @@ module memc_fill (
     wire        extra_valid_next = (extra_valid & ~(|extra_write)) | store_extra;
     wire [17:0] entry_address_next;
 
-    assign entry_address_next[5:0]   = store_entry[0] ? beat_address : entry_address[5:0];
-    assign entry_address_next[11:6]  = store_entry[1] ? beat_address : entry_address[11:6];
-    assign entry_address_next[17:12] = store_entry[2] ? beat_address : entry_address[17:12];
+    assign entry_address_next[5:0]   = store_entry[0] ? delivery_address : entry_address[5:0];
+    assign entry_address_next[11:6]  = store_entry[1] ? delivery_address : entry_address[11:6];
+    assign entry_address_next[17:12] = store_entry[2] ? delivery_address : entry_address[17:12];
 
     memc_gated_reg #(
         .WIDTH       (30),
@@ -298,8 +280,8 @@ module memc_fill (
         .rst     (rst),
         .scan_en (scan_en),
         .d       ({entry_valid_next, entry_address_next, extra_valid_next,
-                   store_extra ? beat_colour : extra_colour,
-                   store_extra ? beat_address : extra_address}),
+                   store_extra ? delivery_colour : extra_colour,
+                   store_extra ? delivery_address : extra_address}),
         .q       ({entry_valid, entry_address, extra_valid, extra_colour, extra_address})
     );
 
@@ -311,7 +293,7 @@ module memc_fill (
         .load    (enable & store_extra),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       (beat_data),
+        .d       (head_data),
         .q       (extra_data)
     );
 
@@ -319,29 +301,30 @@ module memc_fill (
     // RGB write port
     // ==================================================================
 
+    // the port carries the write of the next enabled cycle
     assign rgb_write_enable = direct_write | entry_write | extra_write;
 
-    assign rgb_write_data_r = direct_write[0] ? beat_data : entry_valid[0] ? entry_data[0] : extra_data;
-    assign rgb_write_data_g = direct_write[1] ? beat_data : entry_valid[1] ? entry_data[1] : extra_data;
-    assign rgb_write_data_b = direct_write[2] ? beat_data : entry_valid[2] ? entry_data[2] : extra_data;
+    assign rgb_write_data_r = direct_write[0] ? head_data : entry_valid[0] ? entry_data[0] : extra_data;
+    assign rgb_write_data_g = direct_write[1] ? head_data : entry_valid[1] ? entry_data[1] : extra_data;
+    assign rgb_write_data_b = direct_write[2] ? head_data : entry_valid[2] ? entry_data[2] : extra_data;
 
-    assign rgb_write_address_r = direct_write[0] ? beat_address : entry_valid[0] ? entry_address[5:0]   : extra_address;
-    assign rgb_write_address_g = direct_write[1] ? beat_address : entry_valid[1] ? entry_address[11:6]  : extra_address;
-    assign rgb_write_address_b = direct_write[2] ? beat_address : entry_valid[2] ? entry_address[17:12] : extra_address;
+    assign rgb_write_address_r = direct_write[0] ? delivery_address : entry_valid[0] ? entry_address[5:0]   : extra_address;
+    assign rgb_write_address_g = direct_write[1] ? delivery_address : entry_valid[1] ? entry_address[11:6]  : extra_address;
+    assign rgb_write_address_b = direct_write[2] ? delivery_address : entry_valid[2] ? entry_address[17:12] : extra_address;
 
     // ==================================================================
     // Checks
     // ==================================================================
 
-    // R, G and B are read together at t = 13 to 44, so writes must stay in t = 0 to 12
+    // R, G and B are read together at t = 13 to 44, so writes must reach them in t = 0 to 12
     always @(posedge clk) begin
         if (!rst && enable) begin
             assert (!store_beat || (|store_entry) || store_extra)
                 else $error("fill write buffer would hold more than four beats");
-            assert (rgb_write_enable == 3'b000 || slot_cycle <= 6'd12)
-                else $error("RGB write at slot cycle %0d", slot_cycle);
-            assert (!((|entry_valid) | extra_valid) || slot_cycle <= 6'd2 || slot_cycle >= 6'd42)
-                else $error("fill write buffer not drained by slot cycle 2");
+            assert (rgb_write_enable == 3'b000 || slot_cycle <= 6'd11 || slot_cycle >= 6'd44)
+                else $error("RGB write issued at slot cycle %0d", slot_cycle);
+            assert (!((|entry_valid) | extra_valid) || slot_cycle <= 6'd1 || slot_cycle >= 6'd41)
+                else $error("fill write buffer not drained by slot cycle 1");
         end
     end
 

@@ -35,7 +35,7 @@ module memc_render (
     // Schedule and encodings
     // ==================================================================
 
-    // step i is decoded at t = 9+i, read at t = 13+i and pushed at t = 20+i
+    // step i is decoded at t = 9+i, read at t = 13+i and pushed at t = 22+i
     localparam [5:0] FIRST_DECODE_CYCLE = 6'd9;
     localparam [5:0] LAST_DECODE_CYCLE  = 6'd40;
     localparam [5:0] DELTA_CYCLE        = 6'd6;
@@ -127,9 +127,22 @@ module memc_render (
     // rowbase mod 4 = (rho mod 4) * (NG mod 4), NG = ceil((BW - 1) / 3).
     // The last segment start W-8 reads word floor((BW - 2) / 3) of the
     // row, at byte 8 * (((BW - 2) mod 3) + 1); floor(x / 3) is taken as
-    // (x * 171) >> 9, exact below 512.
-    wire [8:0]  width_plus_one = width_blocks + 9'd1;
-    wire [8:0]  width_less_two = width_blocks - 9'd2;
+    // (x * 171) >> 9, exact below 512. The two operands are registered a
+    // cycle ahead of the products.
+    wire [8:0] width_plus_one;
+    wire [8:0] width_less_two;
+
+    memc_gated_reg #(
+        .WIDTH (18)
+    ) u_frame_operands (
+        .clk     (clk),
+        .load    (enable & render_slot & (slot_cycle == SETUP_CYCLE - 6'd2)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({width_blocks + 9'd1, width_blocks - 9'd2}),
+        .q       ({width_plus_one, width_less_two})
+    );
+
     wire [17:0] groups_product = width_plus_one * 9'd171;
     wire [17:0] edge_product   = width_less_two * 9'd171;
     wire [1:0]  groups_next    = groups_product[10:9];
@@ -171,6 +184,41 @@ module memc_render (
         .q       (group_base)
     );
 
+    // Segment starts of the slot's cells, x = 8 * column - 4 for the
+    // column base (j, or 2j in a half-height row) plus 0, 1 or 2, and x = 0
+    // for column 0. Lines split on row bit 2 so that no adder is left in
+    // the step decode.
+    wire [9:0]  column_base  = half_row ? {render_index, 1'b0} : {1'b0, render_index};
+    wire [9:0]  column_mid   = column_base + 10'd1;
+    wire [9:0]  column_right = column_base + 10'd2;
+    wire [11:0] x_left_next  = first_slot ? 12'd0 : {column_base[8:0], 3'b000} - 12'd4;
+    wire [11:0] x_mid_next   = {column_mid[8:0], 3'b000} - 12'd4;
+    wire [11:0] x_right_next = {column_right[8:0], 3'b000} - 12'd4;
+
+    wire        slot_half_row;
+    wire        slot_top_row;
+    wire        slot_first;
+    wire        slot_last;
+    wire [11:0] x_left;
+    wire [11:0] x_mid;
+    wire [11:0] x_right;
+    wire [7:0]  row_upper;
+    wire [7:0]  row_lower;
+
+    memc_gated_reg #(
+        .WIDTH     (56),
+        .HAS_RESET (1)
+    ) u_slot_setup (
+        .clk     (clk),
+        .load    (enable & render_slot & (slot_cycle == SETUP_CYCLE)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({half_row, top_row, first_slot, last_slot, x_left_next, x_mid_next, x_right_next,
+                   render_row, render_row - 8'd1}),
+        .q       ({slot_half_row, slot_top_row, slot_first, slot_last, x_left, x_mid, x_right,
+                   row_upper, row_lower})
+    );
+
     // displacements of the slot's eight blocks, top row first
     wire [71:0] delta_next;
     wire [71:0] delta;
@@ -204,21 +252,34 @@ module memc_render (
     // Step decode
     // ==================================================================
 
+    // The step number is counted a cycle ahead, so the decode starts from
+    // local flops rather than from the slot counter.
+    wire       step_active;
+    wire [4:0] step;
+    wire [5:0] step_ahead = slot_cycle - (FIRST_DECODE_CYCLE - 6'd1);
+
+    memc_gated_reg #(
+        .WIDTH     (6),
+        .HAS_RESET (1)
+    ) u_step (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({render_slot & (slot_cycle >= FIRST_DECODE_CYCLE - 6'd1)
+                               & (slot_cycle <= LAST_DECODE_CYCLE - 6'd1),
+                   step_ahead[4:0]}),
+        .q       ({step_active, step})
+    );
+
+    wire [4:0] step_late = step - 5'd8;
+
     // Every step is one beat. A segment (one row of one cell) takes four
     // steps, or two for an edge or corner cell, and its reads sit on its
     // leading steps except in a corner cell, whose single read is on the
     // second step. The holding banks rely on that placement.
-    wire       step_active = render_slot & (slot_cycle >= FIRST_DECODE_CYCLE) & (slot_cycle <= LAST_DECODE_CYCLE);
-    wire [5:0] step_offset = slot_cycle - FIRST_DECODE_CYCLE;
-    wire [4:0] step        = step_offset[4:0];
-    wire [4:0] step_late   = step - 5'd8;
-
-    wire [9:0] column_single = {1'b0, render_index};
-    wire [9:0] column_double = {render_index, 1'b0};
-
     reg        decode_border;
     reg [1:0]  decode_relative;
-    reg [9:0]  decode_column;
     reg [2:0]  decode_row;
     reg [1:0]  decode_phase;
     reg        decode_read;
@@ -231,7 +292,6 @@ module memc_render (
     always @(*) begin
         decode_border     = 1'b0;
         decode_relative   = 2'd0;
-        decode_column     = column_single;
         decode_row        = 3'd0;
         decode_phase      = step[1:0];
         decode_read       = 1'b0;
@@ -241,27 +301,23 @@ module memc_render (
         decode_last       = 1'b0;
         decode_end        = 1'b0;
 
-        if (!half_row) begin
+        if (!slot_half_row) begin
             // full cell row: left edge, cell j rows 4-7, cell j+1 rows 0-3, right edge
-            if (first_slot && !step[4]) begin
+            if (slot_first && !step[4]) begin
                 decode_border   = 1'b1;
                 decode_relative = 2'd0;
-                decode_column   = 10'd0;
                 decode_row      = step[3:1];
                 decode_phase    = {1'b0, step[0]};
-            end else if (last_slot && step[4]) begin
+            end else if (slot_last && step[4]) begin
                 decode_border   = 1'b1;
                 decode_relative = 2'd1;
-                decode_column   = column_single + 10'd1;
                 decode_row      = step[3:1];
                 decode_phase    = {1'b0, step[0]};
             end else if (!step[4]) begin
                 decode_relative = 2'd0;
-                decode_column   = column_single;
                 decode_row      = {1'b1, step[3:2]};
             end else begin
                 decode_relative = 2'd1;
-                decode_column   = column_single + 10'd1;
                 decode_row      = {1'b0, step[3:2]};
             end
 
@@ -281,30 +337,25 @@ module memc_render (
             end
         end else begin
             // half-height row: cell 2j rows 2-3, cell 2j+1, cell 2j+2 rows 0-1
-            if (first_slot && (step < 5'd8)) begin
+            if (slot_first && (step < 5'd8)) begin
                 decode_border   = 1'b1;
                 decode_relative = 2'd0;
-                decode_column   = 10'd0;
-                decode_row      = {top_row, step[2:1]};
+                decode_row      = {slot_top_row, step[2:1]};
                 decode_phase    = {1'b0, step[0]};
-            end else if (last_slot && (step >= 5'd24)) begin
+            end else if (slot_last && (step >= 5'd24)) begin
                 decode_border   = 1'b1;
                 decode_relative = 2'd2;
-                decode_column   = column_double + 10'd2;
-                decode_row      = {top_row, step[2:1]};
+                decode_row      = {slot_top_row, step[2:1]};
                 decode_phase    = {1'b0, step[0]};
             end else if (step < 5'd8) begin
                 decode_relative = 2'd0;
-                decode_column   = column_double;
-                decode_row      = {top_row, 1'b1, step[2]};
+                decode_row      = {slot_top_row, 1'b1, step[2]};
             end else if (step < 5'd24) begin
                 decode_relative = 2'd1;
-                decode_column   = column_double + 10'd1;
-                decode_row      = {top_row, step_late[3:2]};
+                decode_row      = {slot_top_row, step_late[3:2]};
             end else begin
                 decode_relative = 2'd2;
-                decode_column   = column_double + 10'd2;
-                decode_row      = {top_row, 1'b0, step[2]};
+                decode_row      = {slot_top_row, 1'b0, step[2]};
             end
 
             decode_vertical = SIDE_MERGED;
@@ -325,15 +376,18 @@ module memc_render (
     end
 
     // segment position in the frame
-    wire [11:0] decode_x = (decode_column == 10'd0) ? 12'd0 : {decode_column[8:0], 3'b000} - 12'd4;
-    wire [10:0] decode_y = {render_row, 3'b000} + {8'd0, decode_row} - 11'd4;
+    wire [11:0] decode_x = (decode_relative == 2'd0) ? x_left
+                         : (decode_relative == 2'd1) ? x_mid : x_right;
+    wire [10:0] decode_y = decode_row[2] ? {row_upper, 1'b0, decode_row[1:0]}
+                                         : {row_lower, 1'b1, decode_row[1:0]};
 
-    // block of the read inside the slot's 4x2 vector window
-    wire [1:0]  decode_block_column = decode_relative + {1'b0, decode_horizontal != SIDE_FIRST};
-    wire        decode_block_row    = decode_vertical == SIDE_SECOND;
+    // displacement of the read's block inside the slot's 4x2 vector window
+    wire [1:0] decode_block_column = decode_relative + {1'b0, decode_horizontal != SIDE_FIRST};
+    wire       decode_block_row    = decode_vertical == SIDE_SECOND;
+    wire [8:0] decode_delta        = delta[9*{decode_block_row, decode_block_column} +: 9];
 
-    wire decode_user  = top_row & first_slot & (step == 5'd0);
-    wire decode_tlast = last_slot & (step == 5'd31);
+    wire decode_user  = slot_top_row & slot_first & (step == 5'd0);
+    wire decode_tlast = slot_last & (step == 5'd31);
 
     // the two holding banks alternate by segment
     wire bank;
@@ -362,7 +416,7 @@ module memc_render (
     wire [1:0]              d_horizontal;
     wire [1:0]              d_vertical;
     wire [2:0]              d_row;
-    wire [2:0]              d_block;
+    wire [8:0]              d_delta;
     wire [11:0]             d_x;
     wire [10:0]             d_y;
 
@@ -379,22 +433,21 @@ module memc_render (
     );
 
     memc_gated_reg #(
-        .WIDTH (33)
+        .WIDTH (39)
     ) u_d_step (
         .clk     (clk),
         .load    (enable & step_active),
         .rst     (rst),
         .scan_en (scan_en),
         .d       ({decode_horizontal, decode_vertical, decode_row,
-                   decode_block_row, decode_block_column, decode_x, decode_y}),
-        .q       ({d_horizontal, d_vertical, d_row, d_block, d_x, d_y})
+                   decode_delta, decode_x, decode_y}),
+        .q       ({d_horizontal, d_vertical, d_row, d_delta, d_x, d_y})
     );
 
     // ==================================================================
     // Stage A1 (t = 11+i): displaced segment start and line, row weight
     // ==================================================================
 
-    wire [8:0] d_delta   = delta[9*d_block +: 9];
     wire [4:0] d_delta_x = d_delta[4:0];
     wire [3:0] d_delta_y = d_delta[8:5];
 
@@ -538,24 +591,61 @@ module memc_render (
     // RGB macros
     // ==================================================================
 
+    // The write port arrives a cycle ahead and is registered here, beside
+    // the macros, so the long route from the fill unit ends at a flop.
     wire         rd_read = rd_bundle[BUNDLE_READ];
     wire [767:0] ram_rdata;
+    wire [2:0]   write_enable;
 
-    wire [17:0]  write_address = {rgb_write_address_b, rgb_write_address_g, rgb_write_address_r};
-    wire [767:0] write_data    = {rgb_write_data_b, rgb_write_data_g, rgb_write_data_r};
+    wire [17:0]  write_address_next = {rgb_write_address_b, rgb_write_address_g, rgb_write_address_r};
+    wire [767:0] write_data_next    = {rgb_write_data_b, rgb_write_data_g, rgb_write_data_r};
+
+    memc_gated_reg #(
+        .WIDTH     (3),
+        .HAS_RESET (1)
+    ) u_write_enable (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (rgb_write_enable),
+        .q       (write_enable)
+    );
 
     generate
         for (colour = 0; colour < 3; colour = colour + 1) begin : g_ram
+            wire [5:0]   write_address;
+            wire [255:0] write_data;
+
+            memc_gated_reg #(
+                .WIDTH (262)
+            ) u_write (
+                .clk     (clk),
+                .load    (enable),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .d       ({write_address_next[6*colour +: 6], write_data_next[256*colour +: 256]}),
+                .q       ({write_address, write_data})
+            );
+
             memc_sram_64x256 u_ram (
                 .clk          (clk),
                 .clock_enable (enable & ~rst),
                 .scan_en      (scan_en),
-                .ce           (rd_read | rgb_write_enable[colour]),
-                .we           (rgb_write_enable[colour]),
-                .addr         (rgb_write_enable[colour] ? write_address[6*colour +: 6] : rd_address),
-                .wdata        (write_data[256*colour +: 256]),
+                .ce           (rd_read | write_enable[colour]),
+                .we           (write_enable[colour]),
+                .addr         (write_enable[colour] ? write_address : rd_address),
+                .wdata        (write_data),
                 .rdata        (ram_rdata[256*colour +: 256])
             );
+
+            // the macro has one port, so a write on a read edge loses the read
+            always @(posedge clk) begin
+                if (!rst) begin
+                    assert (!(enable && rd_read && write_enable[colour]))
+                        else $error("render: RGB macro %0d read and written on the same edge", colour);
+                end
+            end
         end
     endgenerate
 
@@ -611,12 +701,10 @@ module memc_render (
     endgenerate
 
     // ==================================================================
-    // Stage WN (t = 15+i): 15-byte window, column factor
+    // Stage WN (t = 15+i): 15-byte window, byte shift
     // ==================================================================
 
     wire [BUNDLE_WIDTH-1:0] wn_bundle;
-    wire [359:0]            wn_window;
-    wire [3:0]              wn_shift;
     wire [1:0]              wn_horizontal;
     wire [3:0]              wn_row_weight;
 
@@ -633,57 +721,116 @@ module memc_render (
     );
 
     memc_gated_reg #(
-        .WIDTH (370)
+        .WIDTH (6)
     ) u_wn_step (
         .clk     (clk),
         .load    (enable & dt_bundle[BUNDLE_READ]),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({dt_window, dt_shift, dt_horizontal, dt_row_weight}),
-        .q       ({wn_window, wn_shift, wn_horizontal, wn_row_weight})
+        .d       ({dt_horizontal, dt_row_weight}),
+        .q       ({wn_horizontal, wn_row_weight})
     );
 
-    // Each pixel's weight w[i] * w[j] is applied in two steps: the column
-    // factor (w[p], w[p+8] or the merged 8) as a constant multiple here,
-    // then the row factor in the sum.
+    // each colour keeps its own copy of the shift to split its fanout
     wire [191:0] wn_sample;
-    wire [263:0] wn_column;
 
     generate
         for (colour = 0; colour < 3; colour = colour + 1) begin : g_extract
-            wire [119:0] bytes    = wn_window[120*colour +: 120];
+            wire [119:0] bytes;
+            wire [3:0]   shift;
+
+            memc_gated_reg #(
+                .WIDTH (124)
+            ) u_wn_window (
+                .clk     (clk),
+                .load    (enable & dt_bundle[BUNDLE_READ]),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .d       ({dt_shift, dt_window[120*colour +: 120]}),
+                .q       ({shift, bytes})
+            );
+
             wire [183:0] extended = {bytes, {8{bytes[7:0]}}};
-            wire [183:0] shifted  = extended >> {wn_shift, 3'b000};
+            wire [183:0] shifted  = extended >> {shift, 3'b000};
 
             assign wn_sample[64*colour +: 64] = shifted[63:0];
         end
+    endgenerate
 
-        for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_sample
-            localparam [3:0] LANE = pixel;
-            localparam [3:0] RIGHT_WEIGHT = (LANE == 4'd0) ? 4'd1 : (LANE == 4'd1) ? 4'd2
-                                          : (LANE == 4'd2) ? 4'd3 : (LANE == 4'd5) ? 4'd5
-                                          : (LANE == 4'd6) ? 4'd6 : (LANE == 4'd7) ? 4'd7 : 4'd4;
-            localparam [3:0] LEFT_WEIGHT  = 4'd8 - RIGHT_WEIGHT;
+    // ==================================================================
+    // Stage SP (t = 16+i): samples, column factor
+    // ==================================================================
 
-            for (colour = 0; colour < 3; colour = colour + 1) begin : g_colour
-                wire [7:0]  sample = wn_sample[64*colour + 8*pixel +: 8];
+    // Each pixel's weight w[i] * w[j] is applied in two steps: the column
+    // factor (w[p], w[p+8] or the merged 8) as a constant multiple here,
+    // then the row factor as a product of its own.
+    wire [BUNDLE_WIDTH-1:0] sp_bundle;
+    wire [3:0]              sp_row_weight;
+    wire [263:0]            sp_column;
+
+    memc_gated_reg #(
+        .WIDTH     (BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_sp_bundle (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (wn_bundle),
+        .q       (sp_bundle)
+    );
+
+    memc_gated_reg #(
+        .WIDTH (4)
+    ) u_sp_step (
+        .clk     (clk),
+        .load    (enable & wn_bundle[BUNDLE_READ]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (wn_row_weight),
+        .q       (sp_row_weight)
+    );
+
+    generate
+        for (colour = 0; colour < 3; colour = colour + 1) begin : g_column
+            wire [63:0] samples;
+            wire [1:0]  horizontal;
+
+            memc_gated_reg #(
+                .WIDTH (66)
+            ) u_sp_sample (
+                .clk     (clk),
+                .load    (enable & wn_bundle[BUNDLE_READ]),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .d       ({wn_horizontal, wn_sample[64*colour +: 64]}),
+                .q       ({horizontal, samples})
+            );
+
+            for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_pixel
+                localparam [3:0] LANE = pixel;
+                localparam [3:0] RIGHT_WEIGHT = (LANE == 4'd0) ? 4'd1 : (LANE == 4'd1) ? 4'd2
+                                              : (LANE == 4'd2) ? 4'd3 : (LANE == 4'd5) ? 4'd5
+                                              : (LANE == 4'd6) ? 4'd6 : (LANE == 4'd7) ? 4'd7 : 4'd4;
+                localparam [3:0] LEFT_WEIGHT  = 4'd8 - RIGHT_WEIGHT;
+
+                wire [7:0]  sample = samples[8*pixel +: 8];
                 wire [10:0] right  = sample * RIGHT_WEIGHT;
                 wire [10:0] left   = sample * LEFT_WEIGHT;
 
-                assign wn_column[88*colour + 11*pixel +: 11] = (wn_horizontal == SIDE_MERGED) ? {sample, 3'b000}
-                                                             : (wn_horizontal == SIDE_SECOND) ? right
+                assign sp_column[88*colour + 11*pixel +: 11] = (horizontal == SIDE_MERGED) ? {sample, 3'b000}
+                                                             : (horizontal == SIDE_SECOND) ? right
                                                              : left;
             end
         end
     endgenerate
 
     // ==================================================================
-    // Stage SM (t = 16+i): column-weighted samples
+    // Stage SM (t = 17+i): column-weighted samples, row factor
     // ==================================================================
 
     wire [BUNDLE_WIDTH-1:0] sm_bundle;
-    wire [263:0]            sm_column;
-    wire [3:0]              sm_row_weight;
+    wire [335:0]            sm_product;
 
     memc_gated_reg #(
         .WIDTH     (BUNDLE_WIDTH),
@@ -693,41 +840,80 @@ module memc_render (
         .load    (enable),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       (wn_bundle),
+        .d       (sp_bundle),
         .q       (sm_bundle)
     );
 
-    memc_gated_reg #(
-        .WIDTH (268)
-    ) u_sm_step (
-        .clk     (clk),
-        .load    (enable & wn_bundle[BUNDLE_READ]),
-        .rst     (rst),
-        .scan_en (scan_en),
-        .d       ({wn_column, wn_row_weight}),
-        .q       ({sm_column, sm_row_weight})
-    );
-
-    // ==================================================================
-    // Stage AC (t = 17+i): sums and holding banks
-    // ==================================================================
-
-    wire [335:0] sum;
-    wire [335:0] sum_next;
-    wire [191:0] rounded;
-
     generate
-        for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_sum
-            for (colour = 0; colour < 3; colour = colour + 1) begin : g_colour
-                wire [10:0] column = sm_column[88*colour + 11*pixel +: 11];
-                wire [13:0] base   = sm_bundle[BUNDLE_FIRST] ? 14'd32 : sum[112*colour + 14*pixel +: 14];
+        for (colour = 0; colour < 3; colour = colour + 1) begin : g_row
+            wire [87:0] columns;
+            wire [3:0]  row_weight;
+
+            memc_gated_reg #(
+                .WIDTH (92)
+            ) u_sm_step (
+                .clk     (clk),
+                .load    (enable & sp_bundle[BUNDLE_READ]),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .d       ({sp_row_weight, sp_column[88*colour +: 88]}),
+                .q       ({row_weight, columns})
+            );
+
+            for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_pixel
+                wire [10:0] column = columns[11*pixel +: 11];
 
                 // the row factor is 1 to 8, so eight shares a term with one
-                wire [13:0] term_one  = sm_row_weight[3] ? {column, 3'b000}
-                                      : sm_row_weight[0] ? {3'b000, column} : 14'd0;
-                wire [13:0] term_two  = sm_row_weight[1] ? {2'b00, column, 1'b0} : 14'd0;
-                wire [13:0] term_four = sm_row_weight[2] ? {1'b0, column, 2'b00} : 14'd0;
-                wire [13:0] total     = base + term_one + term_two + term_four;
+                wire [13:0] term_one  = row_weight[3] ? {column, 3'b000}
+                                      : row_weight[0] ? {3'b000, column} : 14'd0;
+                wire [13:0] term_two  = row_weight[1] ? {2'b00, column, 1'b0} : 14'd0;
+                wire [13:0] term_four = row_weight[2] ? {1'b0, column, 2'b00} : 14'd0;
+
+                assign sm_product[112*colour + 14*pixel +: 14] = term_one + term_two + term_four;
+            end
+        end
+    endgenerate
+
+    // ==================================================================
+    // Stage PR (t = 18+i): weighted samples, sums and holding banks
+    // ==================================================================
+
+    wire [BUNDLE_WIDTH-1:0] pr_bundle;
+    wire [335:0]            sum;
+    wire [335:0]            sum_next;
+    wire [191:0]            rounded;
+
+    memc_gated_reg #(
+        .WIDTH     (BUNDLE_WIDTH),
+        .HAS_RESET (1)
+    ) u_pr_bundle (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (sm_bundle),
+        .q       (pr_bundle)
+    );
+
+    generate
+        for (colour = 0; colour < 3; colour = colour + 1) begin : g_sum
+            wire [111:0] products;
+            wire         first;
+
+            memc_gated_reg #(
+                .WIDTH (113)
+            ) u_pr_step (
+                .clk     (clk),
+                .load    (enable & sm_bundle[BUNDLE_READ]),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .d       ({sm_bundle[BUNDLE_FIRST], sm_product[112*colour +: 112]}),
+                .q       ({first, products})
+            );
+
+            for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_pixel
+                wire [13:0] base  = first ? 14'd32 : sum[112*colour + 14*pixel +: 14];
+                wire [13:0] total = base + products[14*pixel +: 14];
 
                 assign sum_next[112*colour + 14*pixel +: 14] = total;
 
@@ -737,14 +923,14 @@ module memc_render (
         end
     endgenerate
 
-    wire sm_read = sm_bundle[BUNDLE_READ];
-    wire sm_done = sm_read & sm_bundle[BUNDLE_LAST];
+    wire pr_read = pr_bundle[BUNDLE_READ];
+    wire pr_done = pr_read & pr_bundle[BUNDLE_LAST];
 
     memc_gated_reg #(
         .WIDTH (336)
     ) u_sum (
         .clk     (clk),
-        .load    (enable & sm_read),
+        .load    (enable & pr_read),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (sum_next),
@@ -758,7 +944,7 @@ module memc_render (
         .WIDTH (192)
     ) u_bank_zero (
         .clk     (clk),
-        .load    (enable & sm_done & ~sm_bundle[BUNDLE_BANK]),
+        .load    (enable & pr_done & ~pr_bundle[BUNDLE_BANK]),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (rounded),
@@ -769,7 +955,7 @@ module memc_render (
         .WIDTH (192)
     ) u_bank_one (
         .clk     (clk),
-        .load    (enable & sm_done & sm_bundle[BUNDLE_BANK]),
+        .load    (enable & pr_done & pr_bundle[BUNDLE_BANK]),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (rounded),
@@ -777,7 +963,7 @@ module memc_render (
     );
 
     // ==================================================================
-    // Stages E1 to E3 (t = 18+i to 20+i), push at t = 20+i
+    // Stages E1 to E3 (t = 20+i to 22+i), push at t = 22+i
     // ==================================================================
 
     // A segment's bank is complete by its first beat (last read + 4 <= 7
@@ -796,7 +982,7 @@ module memc_render (
         .load    (enable),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({sm_bundle, ac_bundle, e1_bundle, e2_bundle}),
+        .d       ({pr_bundle, ac_bundle, e1_bundle, e2_bundle}),
         .q       ({ac_bundle, e1_bundle, e2_bundle, e3_bundle})
     );
 
@@ -880,8 +1066,6 @@ module memc_render (
                 else $error("render: pixel skid buffer overflow");
             assert (!(enable && rd_read && (slot_reads >= 6'd32)))
                 else $error("render: more than 32 reads in one slot");
-            assert (!(enable && rd_read && (rgb_write_enable != 3'b000)))
-                else $error("render: RGB read and write in the same cycle");
         end
     end
 
