@@ -995,14 +995,16 @@ module memc_render (
     // Pixel skid buffer
     // ==================================================================
 
-    // Two ungated entries, head first. The room flag is registered and
+    // Two entries, written in turn by the pushes and read through a
+    // pointer, so pix_tready only reaches the occupancy, room and pointer
+    // flops and never the 100 entry flops. The room flag is registered and
     // only set while at most one entry is full, so a beat pushed in the
     // next cycle always fits whatever the compositor does.
-    reg        head_valid;
-    reg [49:0] head_beat;
-    reg        tail_valid;
-    reg [49:0] tail_beat;
-    reg        room;
+    reg       head_valid;
+    reg       tail_valid;
+    reg       room;
+    reg       write_one;
+    reg [4:0] read_select;
 
     wire [49:0] push_beat = {e3_bundle[BUNDLE_TLAST], e3_bundle[BUNDLE_USER], beat_data};
     wire        pop       = head_valid & pix_tready;
@@ -1010,35 +1012,83 @@ module memc_render (
     wire head_valid_next = tail_valid | (head_valid & ~pop) | beat_push;
     wire tail_valid_next = (tail_valid & ~pop) | (beat_push & head_valid & ~(pop & ~tail_valid));
 
+    // The read pointer is kept in five copies, each selecting ten bits of
+    // the beat on the pix_tdata output path. Odd copies hold the pointer
+    // inverted. Each copy toggles from its own output, so synthesis
+    // cannot merge them.
+    localparam [4:0] SELECT_INVERTED = 5'b01010;
+
     always @(posedge clk) begin
         if (rst) begin
-            head_valid <= 1'b0;
-            head_beat  <= 50'd0;
-            tail_valid <= 1'b0;
-            tail_beat  <= 50'd0;
-            room       <= 1'b0;
+            head_valid  <= 1'b0;
+            tail_valid  <= 1'b0;
+            room        <= 1'b0;
+            write_one   <= 1'b0;
+            read_select <= SELECT_INVERTED;
         end else begin
-            head_valid <= head_valid_next;
-            tail_valid <= tail_valid_next;
-            room       <= ~tail_valid_next;
-
-            if (pop | ~head_valid) begin
-                if (tail_valid)
-                    head_beat <= tail_beat;
-                else if (beat_push)
-                    head_beat <= push_beat;
-            end
-
-            if (beat_push & tail_valid_next & ~(tail_valid & ~pop))
-                tail_beat <= push_beat;
+            head_valid  <= head_valid_next;
+            tail_valid  <= tail_valid_next;
+            room        <= ~tail_valid_next;
+            write_one   <= write_one ^ beat_push;
+            read_select <= read_select ^ {5{pop}};
         end
     end
+
+    wire [49:0] entry_zero;
+    wire [49:0] entry_one;
+
+    memc_gated_reg #(
+        .WIDTH     (50),
+        .HAS_RESET (1)
+    ) u_entry_zero (
+        .clk     (clk),
+        .load    (beat_push & ~write_one),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (push_beat),
+        .q       (entry_zero)
+    );
+
+    memc_gated_reg #(
+        .WIDTH     (50),
+        .HAS_RESET (1)
+    ) u_entry_one (
+        .clk     (clk),
+        .load    (beat_push & write_one),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (push_beat),
+        .q       (entry_one)
+    );
+
+    wire [49:0] head_beat;
+
+    genvar part;
+    generate
+        for (part = 0; part < 5; part = part + 1) begin : g_head_part
+            wire from_one = read_select[part] ^ SELECT_INVERTED[part];
+
+            assign head_beat[10*part +: 10] = from_one ? entry_one[10*part +: 10] : entry_zero[10*part +: 10];
+        end
+    endgenerate
 
     assign pix_tdata  = head_beat[47:0];
     assign pix_tuser  = head_beat[48];
     assign pix_tlast  = head_beat[49];
     assign pix_tvalid = head_valid;
     assign pixel_room = room;
+
+    // pointer copies and the entry a push writes
+    wire read_one = read_select[0];
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (((read_select ^ SELECT_INVERTED) == 5'b00000) || ((read_select ^ SELECT_INVERTED) == 5'b11111))
+                else $error("render: pixel skid read pointer copies disagree");
+            assert (write_one == (read_one ^ (head_valid && !tail_valid)))
+                else $error("render: pixel skid write pointer off its entry");
+        end
+    end
 
     // ==================================================================
     // Checks
