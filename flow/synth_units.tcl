@@ -9,3 +9,8 @@ foreach unit {memc_control memc_fill memc_search memc_vector_store
               memc_render memc_regs memc_passthrough} {
     setattr -mod -set keep_hierarchy 1 *$unit*
 }
+
+# ABC relaxes every path of a unit towards the delay of its deepest
+# one. The refinement inside memc_search is mapped on its own, which
+# gains its lane stages about 60 ps at 833 ps.
+setattr -mod -set keep_hierarchy 1 *memc_refine*

@@ -46,8 +46,8 @@ module memc_refine #(
 
     // Decodes are taken one enabled cycle early and registered, as in
     // memc_search; the search flag of the next slot is known at t = 44.
-    // Lane stage 1 runs at cycle 30, and at 31 for the second pass; the
-    // passes are one cycle apart through every stage.
+    // The lane samples load at cycle 31, and at 32 for the second pass;
+    // the passes are one cycle apart through every stage.
     function [5:0] ahead(input [5:0] cycle);
         begin
             ahead = (cycle == 6'd0) ? 6'd44 : cycle - 6'd1;
@@ -55,29 +55,29 @@ module memc_refine #(
     endfunction
 
     wire       slot_end   = slot_cycle == 6'd44;
-    wire [5:0] step_next  = slot_cycle - ahead(6'd21);
+    wire [5:0] step_next  = slot_cycle - ahead(6'd22);
     wire       two_passes = PASSES == 2;
 
-    // patch loads at cycles 24 to 29
+    // patch loads at cycles 25 to 30
     reg [5:0] patch_next;
     integer   patch_index;
 
     always @* begin
         for (patch_index = 0; patch_index < 6; patch_index = patch_index + 1)
-            patch_next[patch_index] = search_slot & (slot_cycle == ahead(6'd24 + patch_index[5:0]));
+            patch_next[patch_index] = search_slot & (slot_cycle == ahead(6'd25 + patch_index[5:0]));
     end
 
     wire [16:0] decode_next = {
         slot_end & (lead_in | next_block_valid),
-        search_slot & (slot_cycle == ahead(6'd21)),
-        search_slot & (slot_cycle >= ahead(6'd21)) & (slot_cycle <= ahead(6'd26)),
+        search_slot & (slot_cycle == ahead(6'd22)),
+        search_slot & (slot_cycle >= ahead(6'd22)) & (slot_cycle <= ahead(6'd27)),
         step_next[2:0],
         patch_next,
-        search_slot & (slot_cycle == ahead(6'd30)),
-        search_slot & ((slot_cycle == ahead(6'd33)) | (two_passes & (slot_cycle == ahead(6'd34)))),
-        search_slot & ((slot_cycle == ahead(6'd34)) | (two_passes & (slot_cycle == ahead(6'd35)))),
-        two_passes & (slot_cycle == ahead(6'd34)),
-        search_slot & (slot_cycle == ahead(6'd37))
+        search_slot & (slot_cycle == ahead(6'd31)),
+        search_slot & ((slot_cycle == ahead(6'd35)) | (two_passes & (slot_cycle == ahead(6'd36)))),
+        search_slot & ((slot_cycle == ahead(6'd36)) | (two_passes & (slot_cycle == ahead(6'd37)))),
+        two_passes & (slot_cycle == ahead(6'd36)),
+        search_slot & (slot_cycle == ahead(6'd38))
     };
 
     wire       slot_start;
@@ -106,7 +106,7 @@ module memc_refine #(
     // Patch reads
     // ==================================================================
 
-    // Cycles 21 to 26 read three groups of four lines, each first for the
+    // Cycles 22 to 27 read three groups of four lines, each first for the
     // left column, then for columns 1 to 9. The left column needs its own
     // word only when x0 is a multiple of 8 and the left neighbours count.
     wire       need_left  = (winner_offset == 4'd0) & (winner_x != x_min);
@@ -122,7 +122,7 @@ module memc_refine #(
     // Patch register
     // ==================================================================
 
-    // Rows of group g arrive at cycle 24+2g (left column) and 25+2g.
+    // Rows of group g arrive at cycle 25+2g (left column) and 26+2g.
     wire [799:0] patch;
 
     genvar line;
@@ -191,41 +191,42 @@ module memc_refine #(
     // Lanes
     // ==================================================================
 
-    // The lane strobes come from the slot decode of the previous cycle like
-    // every other decode. Each lane has its own pass flop behind its own
-    // clock gate, so the wide pass select stays inside the lane.
-    wire first_next  = (slot_cycle == ahead(6'd30)) | (two_passes & (slot_cycle == ahead(6'd31)));
-    wire second_next = (slot_cycle == ahead(6'd31)) | (two_passes & (slot_cycle == ahead(6'd32)));
-    wire third_next  = (slot_cycle == ahead(6'd32)) | (two_passes & (slot_cycle == ahead(6'd33)));
-    wire pass_next   = search_slot & two_passes & (slot_cycle == ahead(6'd31));
+    // Lane stage k of pass p loads at cycle 31+k+p. The strobes shift
+    // along from the last patch load, so they take no slot-cycle compare.
+    wire [3:0] strobes;
+    wire       samples_next = patch_load[5] | (two_passes & strobes[0] & ~strobes[1]);
 
-    wire [2:0] strobes;
-
-    memc_gated_reg #(.WIDTH(3), .HAS_RESET(1)) u_strobes (
+    memc_gated_reg #(.WIDTH(4), .HAS_RESET(1)) u_strobes (
         .clk     (clk),
         .load    (enable),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({3{search_slot}} & {third_next, second_next, first_next}),
+        .d       ({strobes[2:0], samples_next}),
         .q       (strobes)
     );
 
-    wire [2:0]              stage_load = {3{enable}} & strobes;
-    wire [REFINE_LANES-1:0] lane_pass;
-
+    wire [3:0]                 stage_load = {4{enable}} & strobes;
+    wire [8*REFINE_LANES-1:0]  pass_copies;
     wire [14*REFINE_LANES-1:0] lane_sads;
 
+    // Each lane has eight pass flops, one per sample row, behind the
+    // lane's own clock gate, so the pass select stays short. Every copy
+    // clears itself, which keeps synthesis from merging the copies.
     genvar lane;
     generate
         for (lane = 0; lane < REFINE_LANES; lane = lane + 1) begin : g_lane
-            memc_gated_reg #(.WIDTH(1), .HAS_RESET(1)) u_pass (
+            wire [7:0] pass;
+
+            memc_gated_reg #(.WIDTH(8), .HAS_RESET(1)) u_pass (
                 .clk     (clk),
                 .load    (enable),
                 .rst     (rst),
                 .scan_en (scan_en),
-                .d       (pass_next),
-                .q       (lane_pass[lane])
+                .d       ({8{two_passes & strobes[0]}} & ~pass),
+                .q       (pass)
             );
+
+            assign pass_copies[8*lane +: 8] = pass;
 
             memc_sad_lane #(
                 .FIRST_NEIGHBOUR  (lane),
@@ -235,7 +236,7 @@ module memc_refine #(
                 .rst        (rst),
                 .scan_en    (scan_en),
                 .stage_load (stage_load),
-                .pass       (lane_pass[lane]),
+                .pass       (pass),
                 .patch      (patch),
                 .block      (block),
                 .sad        (lane_sads[14*lane +: 14])
@@ -243,8 +244,9 @@ module memc_refine #(
         end
     endgenerate
 
-    // set when stage 1 of the last pass loads, cleared at the slot start
-    wire lanes_took = strobes[0] & ((PASSES == 1) | lane_pass[0]);
+    // Set when the differences of the last pass load, which is the last
+    // use of the current block; cleared at the slot start.
+    wire lanes_took = strobes[1] & ~strobes[0];
 
     memc_gated_reg #(.WIDTH(1), .HAS_RESET(1)) u_block_taken (
         .clk     (clk),
@@ -259,17 +261,9 @@ module memc_refine #(
     // Final choice
     // ==================================================================
 
-    // Entries are {scored, neighbour[2:0], sad[13:0]}. The lower neighbour
-    // index goes first and keeps a tie.
-    function [17:0] pick(input [17:0] first, input [17:0] second);
-        begin
-            if (second[17] & (~first[17] | (second[13:0] < first[13:0])))
-                pick = second;
-            else
-                pick = first;
-        end
-    endfunction
-
+    // Entries are {key, neighbour[2:0]} with the key {~scored, sad}, so an
+    // unscored neighbour loses every compare against a scored one. The
+    // lower neighbour index goes first and keeps a tie.
     wire [2:0] index_base = second_pass ? 3'd4 : 3'd0;
 
     wire [18*REFINE_LANES-1:0] entries;
@@ -278,18 +272,42 @@ module memc_refine #(
         for (lane = 0; lane < REFINE_LANES; lane = lane + 1) begin : g_entry
             wire [2:0] index = index_base + lane;
 
-            assign entries[18*lane +: 18] = {scored[index], index, lane_sads[14*lane +: 14]};
+            assign entries[18*lane +: 18] = {~scored[index], lane_sads[14*lane +: 14], index};
         end
     endgenerate
+
+    function [17:0] pick(input [17:0] first, input [17:0] second);
+        begin
+            pick = (second[17:3] < first[17:3]) ? second : first;
+        end
+    endfunction
+
+    // The best of four takes all six compares side by side.
+    function [17:0] pick_four(input [71:0] four);
+        reg [3:0] wins;
+        integer   one;
+        integer   other;
+        begin
+            for (one = 0; one < 4; one = one + 1) begin
+                wins[one] = 1'b1;
+                for (other = 0; other < 4; other = other + 1) begin
+                    if (other < one)
+                        wins[one] = wins[one] & (four[18*one+3 +: 15] < four[18*other+3 +: 15]);
+                    else if (other > one)
+                        wins[one] = wins[one] & ~(four[18*other+3 +: 15] < four[18*one+3 +: 15]);
+                end
+            end
+            pick_four = ({18{wins[0]}} & four[0 +: 18]) | ({18{wins[1]}} & four[18 +: 18]) |
+                        ({18{wins[2]}} & four[36 +: 18]) | ({18{wins[3]}} & four[54 +: 18]);
+        end
+    endfunction
 
     wire [35:0] halves_next;
 
     generate
         if (REFINE_LANES == 8) begin : g_merge_8
-            assign halves_next[17:0]  = pick(pick(entries[0 +: 18], entries[18 +: 18]),
-                                             pick(entries[36 +: 18], entries[54 +: 18]));
-            assign halves_next[35:18] = pick(pick(entries[72 +: 18], entries[90 +: 18]),
-                                             pick(entries[108 +: 18], entries[126 +: 18]));
+            assign halves_next[17:0]  = pick_four(entries[0 +: 72]);
+            assign halves_next[35:18] = pick_four(entries[72 +: 72]);
         end else begin : g_merge_4
             assign halves_next[17:0]  = pick(entries[0 +: 18], entries[18 +: 18]);
             assign halves_next[35:18] = pick(entries[36 +: 18], entries[54 +: 18]);
@@ -307,17 +325,24 @@ module memc_refine #(
         .q       (halves)
     );
 
-    // The winner starts as the best entry and wins every tie.
-    wire [17:0] contender = pick(halves[17:0], halves[35:18]);
-
+    // The kept entry and both halves are compared side by side. The kept
+    // entry starts as the search winner and wins every tie.
     wire [13:0] best_sad;
     wire [2:0]  best_neighbour;
     wire        best_moved;
 
-    // The compare selects the data, so it stays off the clock-gate enable.
-    wire        improve    = contender[17] & (contender[13:0] < best_sad);
-    wire [17:0] best_kept  = {best_moved, best_neighbour, best_sad};
-    wire [17:0] best_next  = best_start ? {1'b0, 3'd0, winner_sad} : improve ? contender : best_kept;
+    wire [14:0] lower_key  = halves[17:3];
+    wire [14:0] upper_key  = halves[35:21];
+    wire [14:0] best_key   = {1'b0, best_sad};
+    wire        upper_wins = upper_key < lower_key;
+    wire        take_lower = (lower_key < best_key) & ~upper_wins;
+    wire        take_upper = (upper_key < best_key) & upper_wins;
+
+    // The compares select the data, so they stay off the clock-gate enable.
+    wire [17:0] best_kept = {best_moved, best_neighbour, best_sad};
+    wire [17:0] best_next = best_start ? {1'b0, 3'd0, winner_sad} :
+                            take_lower ? {1'b1, halves[2:0], halves[16:3]} :
+                            take_upper ? {1'b1, halves[20:18], halves[34:21]} : best_kept;
 
     memc_gated_reg #(.WIDTH(18)) u_best (
         .clk     (clk),
@@ -356,24 +381,30 @@ module memc_refine #(
     // ==================================================================
 
     // registered decodes against the slot signals of their own cycle
-    wire [5:0] read_step = slot_cycle - 6'd21;
+    wire [5:0] read_step  = slot_cycle - 6'd22;
+    wire       first_due  = search_slot & ((slot_cycle == 6'd31) | (two_passes & (slot_cycle == 6'd32)));
+    wire       second_due = search_slot & ((slot_cycle == 6'd32) | (two_passes & (slot_cycle == 6'd33)));
+    wire       third_due  = search_slot & ((slot_cycle == 6'd33) | (two_passes & (slot_cycle == 6'd34)));
+    wire       fourth_due = search_slot & ((slot_cycle == 6'd34) | (two_passes & (slot_cycle == 6'd35)));
+    wire       last_due   = search_slot & (slot_cycle == (two_passes ? 6'd33 : 6'd32));
 
     always @(posedge clk) begin
         if (!rst && enable) begin
             assert (slot_start == (search_slot & (slot_cycle == 6'd0))) else $error("memc_refine: slot start decode");
-            assert (scored_load == (search_slot & (slot_cycle == 6'd21))) else $error("memc_refine: scored decode");
-            assert (read_cycle == (search_slot & (slot_cycle >= 6'd21) & (slot_cycle <= 6'd26))) else $error("memc_refine: patch read decode");
-            assert (patch_load == ({6{search_slot}} & (6'd1 << (slot_cycle - 6'd24)) & {6{slot_cycle >= 6'd24}})) else $error("memc_refine: patch decode");
-            assert (best_start == (search_slot & (slot_cycle == 6'd30))) else $error("memc_refine: best start decode");
-            assert (merge_stage == (search_slot & ((slot_cycle == 6'd33) | (two_passes & (slot_cycle == 6'd34))))) else $error("memc_refine: merge decode");
-            assert (choice_stage == (search_slot & ((slot_cycle == 6'd34) | (two_passes & (slot_cycle == 6'd35))))) else $error("memc_refine: choice decode");
-            assert (final_load == (search_slot & (slot_cycle == 6'd37))) else $error("memc_refine: final decode");
-            assert (strobes[0] == (search_slot & ((slot_cycle == 6'd30) | (two_passes & (slot_cycle == 6'd31))))) else $error("memc_refine: lane strobe");
-            assert (lane_pass == {REFINE_LANES{search_slot & two_passes & (slot_cycle == 6'd31)}}) else $error("memc_refine: lane pass");
+            assert (scored_load == (search_slot & (slot_cycle == 6'd22))) else $error("memc_refine: scored decode");
+            assert (read_cycle == (search_slot & (slot_cycle >= 6'd22) & (slot_cycle <= 6'd27))) else $error("memc_refine: patch read decode");
+            assert (patch_load == ({6{search_slot}} & (6'd1 << (slot_cycle - 6'd25)) & {6{slot_cycle >= 6'd25}})) else $error("memc_refine: patch decode");
+            assert (best_start == (search_slot & (slot_cycle == 6'd31))) else $error("memc_refine: best start decode");
+            assert (merge_stage == (search_slot & ((slot_cycle == 6'd35) | (two_passes & (slot_cycle == 6'd36))))) else $error("memc_refine: merge decode");
+            assert (choice_stage == (search_slot & ((slot_cycle == 6'd36) | (two_passes & (slot_cycle == 6'd37))))) else $error("memc_refine: choice decode");
+            assert (final_load == (search_slot & (slot_cycle == 6'd38))) else $error("memc_refine: final decode");
+            assert (strobes == {fourth_due, third_due, second_due, first_due}) else $error("memc_refine: lane strobes");
+            assert (pass_copies == {8*REFINE_LANES{search_slot & two_passes & (slot_cycle == 6'd32)}}) else $error("memc_refine: lane pass");
+            assert (lanes_took == last_due) else $error("memc_refine: block taken at the last differences");
             if (read_cycle)
                 assert (read_group == read_step[2:1] && read_right == read_step[0]) else $error("memc_refine: patch read group");
             if (merge_stage)
-                assert (second_pass == (two_passes & (slot_cycle == 6'd34))) else $error("memc_refine: pass index");
+                assert (second_pass == (two_passes & (slot_cycle == 6'd36))) else $error("memc_refine: pass index");
         end
     end
 
