@@ -65,31 +65,29 @@ module memc_candidates (
         end
     endfunction
 
-    // half-pel to whole pixels, half away from zero
-    function [7:0] round_pel(input [7:0] value);
-        reg [8:0] biased;
-        begin
-            biased = {value[7], value} + {8'd0, ~value[7]};
-            round_pel = biased[8:1];
-        end
-    endfunction
-
-    // rounded source plus update, {y[7:0], x[7:0]}
+    // Half-pel source rounded to whole pixels, half away from zero, plus
+    // the update, {y[7:0], x[7:0]}. The rounding bias is the carry-in of
+    // one sum with the doubled update.
     function [15:0] shift_source(input [15:0] source, input [7:0] update);
-        reg [7:0] moved_x;
-        reg [7:0] moved_y;
+        reg [8:0] moved_x;
+        reg [8:0] moved_y;
         begin
-            moved_x = round_pel(source[7:0]) + {{4{update[3]}}, update[3:0]};
-            moved_y = round_pel(source[15:8]) + {{4{update[7]}}, update[7:4]};
-            shift_source = {moved_y, moved_x};
+            moved_x = {source[7], source[7:0]} + {{4{update[3]}}, update[3:0], 1'b0} + {8'd0, ~source[7]};
+            moved_y = {source[15], source[15:8]} + {{4{update[7]}}, update[7:4], 1'b0} + {8'd0, ~source[15]};
+            shift_source = {moved_y[8:1], moved_x[8:1]};
         end
     endfunction
 
+    // The right-edge case is told from the compares, not from the clamped
+    // value, so the word and offset are a select of four precomputed pairs.
     function [17:0] clamp_candidate(input [15:0] moved, input [22:0] range);
         reg [7:0] low_x;
         reg [7:0] high_x;
         reg [7:0] low_y;
         reg [7:0] high_y;
+        reg       below_x;
+        reg       above_x;
+        reg       at_high;
         reg [7:0] clamped_x;
         reg [7:0] clamped_y;
         reg [2:0] word;
@@ -100,9 +98,13 @@ module memc_candidates (
             low_y  = {{3{range[16]}}, range[16:12]};
             high_y = {{3{range[21]}}, range[21:17]};
 
-            if ($signed(moved[7:0]) < $signed(low_x))
+            below_x = $signed(moved[7:0]) < $signed(low_x);
+            above_x = $signed(moved[7:0]) > $signed(high_x);
+            at_high = below_x ? (low_x == high_x) : ~($signed(moved[7:0]) < $signed(high_x));
+
+            if (below_x)
                 clamped_x = low_x;
-            else if ($signed(moved[7:0]) > $signed(high_x))
+            else if (above_x)
                 clamped_x = high_x;
             else
                 clamped_x = moved[7:0];
@@ -114,13 +116,19 @@ module memc_candidates (
             else
                 clamped_y = moved[15:8];
 
-            word = clamped_x[5:3] + 3'd3;
-            offset = {1'b0, clamped_x[2:0]};
-
             // word BW-1 does not exist: take word BW-2 at offset 8
-            if (range[22] && clamped_x == high_x) begin
-                word = word - 3'd1;
+            if (range[22] && at_high) begin
+                word = high_x[5:3] + 3'd2;
                 offset = 4'd8;
+            end else if (below_x) begin
+                word = low_x[5:3] + 3'd3;
+                offset = {1'b0, low_x[2:0]};
+            end else if (above_x) begin
+                word = high_x[5:3] + 3'd3;
+                offset = {1'b0, high_x[2:0]};
+            end else begin
+                word = moved[5:3] + 3'd3;
+                offset = {1'b0, moved[2:0]};
             end
 
             clamp_candidate = {offset, word, clamped_y[4:0], clamped_x[5:0]};
@@ -145,13 +153,15 @@ module memc_candidates (
     wire next_search = lead_in | next_block_valid;
     wire slot_end    = slot_cycle == 6'd44;
     wire lead_next   = lead_in & ~slot_end;
+    wire upper_next  = search_slot & (slot_cycle == ahead(6'd1));
+    wire last_next   = search_slot & (slot_cycle == ahead(6'd2));
 
     wire [9:0] decode_next = {
         next_search & (slot_cycle == ahead(6'd24)),
         next_search & (slot_cycle == ahead(6'd44)),
         next_search & slot_end,
-        search_slot & (slot_cycle == ahead(6'd1)),
-        search_slot & (slot_cycle == ahead(6'd2)),
+        upper_next,
+        last_next,
         search_slot & (slot_cycle == ahead(6'd3)),
         slot_cycle == ahead(6'd25),
         next_search & (slot_cycle == ahead(6'd25)),
@@ -280,11 +290,26 @@ module memc_candidates (
     // Unit 0 takes candidates 1, 3 and 4, unit 1 takes 2, 5, 6 and 7.
     wire [15:0] left_source = (x_min == 6'd0) ? 16'd0 : left_vector;
 
-    wire [15:0] source_0 = beat_step ? candidate_beat[15:0] : upper_vector;
-    wire [15:0] source_1 = beat_step ? candidate_beat[31:16] : left_source;
+    // The updates of t = 1 and 2 are looked up a cycle ahead; the state
+    // holds from t = 0 of a search slot.
+    wire [7:0] update_0;
+    wire [7:0] update_1;
 
-    wire [7:0] update_0 = upper_step ? update_entry(lfsr_1[3:0]) : 8'd0;
-    wire [7:0] update_1 = upper_step ? update_entry(lfsr_2[3:0]) : last_step ? update_entry(lfsr_3[3:0]) : 8'd0;
+    memc_gated_reg #(.WIDTH(16), .HAS_RESET(1)) u_update (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({upper_next ? update_entry(lfsr_2[3:0]) : last_next ? update_entry(lfsr_3[3:0]) : 8'd0,
+                   upper_next ? update_entry(lfsr_1[3:0]) : 8'd0}),
+        .q       ({update_1, update_0})
+    );
+
+    // The temporal candidates take no update, so the fill register only
+    // passes the rounding and the select.
+    wire [31:0] beat_rounded = {shift_source(candidate_beat[31:16], 8'd0), shift_source(candidate_beat[15:0], 8'd0)};
+    wire [31:0] vector_moved = {shift_source(left_source, update_1), shift_source(upper_vector, update_0)};
+    wire [31:0] moved_next   = beat_step ? beat_rounded : vector_moved;
 
     wire [31:0] moved;
     wire        moved_load = enable & (beat_step | first_step | upper_step | last_step);
@@ -294,7 +319,7 @@ module memc_candidates (
         .load    (moved_load),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({shift_source(source_1, update_1), shift_source(source_0, update_0)}),
+        .d       (moved_next),
         .q       (moved)
     );
 
@@ -382,6 +407,12 @@ module memc_candidates (
                 assert (lead_seen == lead_in) else $error("memc_candidates: lead-in flag");
             if (lead_in | search_slot)
                 assert (clamp_next == (slot_cycle == 6'd25)) else $error("memc_candidates: clamp decode");
+            if (upper_step)
+                assert (update_0 == update_entry(lfsr_1[3:0]) && update_1 == update_entry(lfsr_2[3:0])) else $error("memc_candidates: upper updates");
+            if (last_step)
+                assert (update_1 == update_entry(lfsr_3[3:0])) else $error("memc_candidates: last update");
+            if (beat_step | first_step)
+                assert (update_0 == 8'd0 && update_1 == 8'd0) else $error("memc_candidates: zero update");
         end
     end
 

@@ -134,12 +134,13 @@ module memc_luma_window (
         .q       ({write_active, write_group})
     );
 
-    // The writes of the next cycle are decoded and registered as line
-    // group, word position and macro pair; the address is formed after
-    // the register. The first lead-in write (t = 1) cannot be foreseen
-    // from the idle state, so its strobes come straight from lead_in,
-    // which drives only those two pins. Its place (group 4, word 0) is
-    // registered whenever no write is due.
+    // The writes of the next cycle are decoded and registered as macro
+    // pair, line group with its row offset (42 words a group) and word
+    // position, so only one adder is left ahead of the macro pins. The
+    // first lead-in write (t = 1) cannot be foreseen from the idle state,
+    // so its strobes come straight from lead_in, which drives only those
+    // two pins. Its place (group 4, word 0) is registered whenever no
+    // write is due.
 
     // lead-in beat i at t = i+1 or i+4 carries word i div 12, pair i mod 12
     wire       lead_first  = (slot_cycle >= ahead(6'd1)) & (slot_cycle <= ahead(6'd21));
@@ -167,19 +168,23 @@ module memc_luma_window (
     // lines L0+2i and L0+2i+1: macros 0 and 1 for even pairs, else 2 and 3
     wire [3:0] macros_next = write_next ? (pair_odd ? 4'b1100 : 4'b0011) : 4'b0000;
 
+    wire [2:0] group_next = write_next ? fill_group : 3'd4;
+    wire [5:0] place_next = write_next ? fill_place : 6'd0;
+
     wire [3:0] write_due;
+    wire [7:0] group_base;
     wire [5:0] write_place;
 
-    memc_gated_reg #(.WIDTH(13), .HAS_RESET(1), .RESET_VALUE({4'd0, 3'd4, 6'd0})) u_write_due (
+    memc_gated_reg #(.WIDTH(21), .HAS_RESET(1), .RESET_VALUE({4'd0, 3'd4, 8'd168, 6'd0})) u_write_due (
         .clk     (clk),
         .load    (enable),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({macros_next, write_next ? fill_group : 3'd4, write_next ? fill_place : 6'd0}),
-        .q       ({write_due, write_line_group, write_place})
+        .d       ({macros_next, group_next, 8'd42 * {5'd0, group_next}, place_next}),
+        .q       ({write_due, write_line_group, group_base, write_place})
     );
 
-    wire [7:0] fill_address = 8'd42 * {5'd0, write_line_group} + {2'd0, write_place};
+    wire [7:0] fill_address = group_base + {2'd0, write_place};
     wire       lead_start   = lead_in & ~lead_seen;
     wire [3:0] write_macros = write_due | {2'b00, lead_start, lead_start};
 
@@ -190,29 +195,27 @@ module memc_luma_window (
     wire [5:0] position_sum  = read_base + {3'd0, read_word};
     wire [5:0] read_position = (position_sum >= 6'd42) ? position_sum - 6'd42 : position_sum;
 
+    // Lines read_line to read_line+3 span at most two line groups. Macro m
+    // holds a line of the second group when m < read_line mod 4, so both
+    // addresses are formed once and each macro picks one.
+    wire [3:0] group_sum    = {1'b0, read_group} + {1'b0, read_line[4:2]};
+    wire [2:0] first_group  = (group_sum >= 4'd12) ? group_sum[2:0] - 3'd4 :
+                              (group_sum >= 4'd6) ? group_sum[2:0] - 3'd6 : group_sum[2:0];
+    wire [2:0] second_group = (first_group == 3'd5) ? 3'd0 : first_group + 3'd1;
+
+    wire [7:0] first_address  = 8'd42 * {5'd0, first_group} + {2'd0, read_position};
+    wire [7:0] second_address = 8'd42 * {5'd0, second_group} + {2'd0, read_position};
+
     reg [31:0] command_address;
     reg [3:0]  command_enable;
 
     integer macro;
     reg [1:0] line_index;
-    reg [5:0] line;
-    reg [4:0] line_group_sum;
-    reg [2:0] line_group;
 
     always @* begin
-        command_address = 32'd0;
-        command_enable = 4'd0;
         for (macro = 0; macro < 4; macro = macro + 1) begin
             line_index = macro[1:0] - read_line[1:0];
-            line = {1'b0, read_line} + {4'd0, line_index};
-            line_group_sum = {2'd0, read_group} + {1'b0, line[5:2]};
-            if (line_group_sum >= 5'd12)
-                line_group = line_group_sum[2:0] - 3'd4;
-            else if (line_group_sum >= 5'd6)
-                line_group = line_group_sum[2:0] - 3'd6;
-            else
-                line_group = line_group_sum[2:0];
-            command_address[8*macro +: 8] = 8'd42 * {5'd0, line_group} + {2'd0, read_position};
+            command_address[8*macro +: 8] = (macro[1:0] < read_line[1:0]) ? second_address : first_address;
             command_enable[macro] = |(read_rows & (4'b0001 << line_index));
         end
     end
@@ -223,10 +226,10 @@ module memc_luma_window (
     wire [3:0]  read_enable;
     wire [31:0] read_address;
     wire [9:0]  tag_read;
-    wire [9:0]  tag_data;
+    wire [3:0]  tag_data;
 
     wire issue_busy = (|read_rows) | (|tag_read[9:6]);
-    wire data_busy  = (|tag_read[9:6]) | (|tag_data[9:6]);
+    wire data_busy  = (|tag_read[9:6]) | (|tag_data);
 
     memc_gated_reg #(.WIDTH(14), .HAS_RESET(1)) u_read_enable (
         .clk     (clk),
@@ -246,14 +249,40 @@ module memc_luma_window (
         .q       (read_address)
     );
 
-    memc_gated_reg #(.WIDTH(10), .HAS_RESET(1)) u_tag_data (
+    memc_gated_reg #(.WIDTH(4), .HAS_RESET(1)) u_tag_data (
         .clk     (clk),
         .load    (enable & data_busy),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       (tag_read),
+        .d       (tag_read[9:6]),
         .q       (tag_data)
     );
+
+    // Offset and row source are held once for every half of every bank
+    // and row, close to their muxes, so that none of them drives more than
+    // about forty span bits. Row u of a read comes from macro turn+u.
+    wire [1:0] tag_turn   = tag_read[5:4];
+    wire [3:0] tag_offset = tag_read[3:0];
+
+    genvar copy;
+    genvar part;
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : g_tag
+            for (part = 0; part < 2; part = part + 1) begin : g_part
+                wire [3:0] offset;
+                wire [1:0] source;
+
+                memc_gated_reg #(.WIDTH(6), .HAS_RESET(1)) u_tag (
+                    .clk     (clk),
+                    .load    (enable & data_busy),
+                    .rst     (rst),
+                    .scan_en (scan_en),
+                    .d       ({tag_offset, tag_turn + copy[1:0]}),
+                    .q       ({offset, source})
+                );
+            end
+        end
+    endgenerate
 
     // ==================================================================
     // Macros
@@ -279,6 +308,11 @@ module memc_luma_window (
                 .wdata        (bank[0] ? beat_data[255:128] : beat_data[127:0]),
                 .rdata        (read_data[128*bank +: 128])
             );
+
+            always @(posedge clk) begin
+                if (macro_clock_enable)
+                    assert (!(write && read_enable[bank])) else $error("memc_luma_window: macro %0d read and written on one edge", bank);
+            end
         end
     endgenerate
 
@@ -286,32 +320,37 @@ module memc_luma_window (
     // Row extraction
     // ==================================================================
 
-    wire [3:0] data_offset = tag_data[3:0];
-    wire [1:0] data_turn   = tag_data[5:4];
-    wire [3:0] data_rows   = tag_data[9:6];
-
     wire [319:0] spans;
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_span
-            wire [143:0] padded  = {8'd0, read_data[128*bank +: 128], 8'd0};
-            wire [143:0] shifted = padded >> {data_offset, 3'd0};
+            wire [143:0] padded = {8'd0, read_data[128*bank +: 128], 8'd0};
 
-            assign spans[80*bank +: 80] = shifted[79:0];
+            for (part = 0; part < 2; part = part + 1) begin : g_part
+                wire [143:0] shifted = padded >> {g_tag[bank].g_part[part].offset, 3'd0};
+
+                assign spans[80*bank + 40*part +: 40] = shifted[40*part +: 40];
+            end
         end
     endgenerate
 
     genvar row;
     generate
         for (row = 0; row < 4; row = row + 1) begin : g_row
-            wire [1:0] source = data_turn + row[1:0];
+            wire [79:0] row_next;
+
+            for (part = 0; part < 2; part = part + 1) begin : g_part
+                wire [1:0] source = g_tag[row].g_part[part].source;
+
+                assign row_next[40*part +: 40] = spans[80*source + 40*part +: 40];
+            end
 
             memc_gated_reg #(.WIDTH(80)) u_row (
                 .clk     (clk),
-                .load    (enable & data_rows[row]),
+                .load    (enable & tag_data[row]),
                 .rst     (rst),
                 .scan_en (scan_en),
-                .d       (spans[80*source +: 80]),
+                .d       (row_next),
                 .q       (rows[80*row +: 80])
             );
         end
@@ -320,11 +359,6 @@ module memc_luma_window (
     // ==================================================================
     // Checks
     // ==================================================================
-
-    always @(posedge clk) begin
-        if (!rst && enable)
-            assert ((write_macros & read_enable) == 4'd0) else $error("memc_luma_window: read and write in one cycle");
-    end
 
     // registered decodes against the slot signals of their own cycle
     wire lead_write_due = lead_in & (((slot_cycle >= 6'd1) & (slot_cycle <= 6'd21)) | ((slot_cycle >= 6'd25) & (slot_cycle <= 6'd39)));

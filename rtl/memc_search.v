@@ -67,68 +67,66 @@ module memc_search #(
     wire [2:0] buffer_row;
     wire       buffer_write;
     wire       buffer_read;
-    wire       buffer_first;
     wire       beat_rows;
     wire [7:0] shadow_load;
     wire       block_swap;
 
-    memc_gated_reg #(.WIDTH(17), .HAS_RESET(1)) u_block_decode (
+    memc_gated_reg #(.WIDTH(16), .HAS_RESET(1)) u_block_decode (
         .clk     (clk),
         .load    (enable),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({lead_next, row_next[2:0], write_next, read_next, row_next[2:0] == 3'd0, beat_next, shadow_next, swap_next}),
-        .q       ({lead_seen, buffer_row, buffer_write, buffer_read, buffer_first, beat_rows, shadow_load, block_swap})
+        .d       ({lead_next, row_next[2:0], write_next, read_next, beat_next, shadow_next, swap_next}),
+        .q       ({lead_seen, buffer_row, buffer_write, buffer_read, beat_rows, shadow_load, block_swap})
     );
 
     // Candidate c, half h is read at cycle 2c+h, so its command goes out
     // at 2c+h-1 (cycles 0 to 14); candidate 0 of the next block goes out
     // at cycle 44. The command of cycle 0 is decoded at t = 44.
-    wire [3:0] step_next      = slot_cycle[3:0] + 4'd2;
-    wire       command_start  = slot_end & next_search;
-    wire       candidate_next = swap_next | command_start | (search_slot & (slot_cycle <= ahead(6'd14)));
-    wire [2:0] index_next     = (swap_next | slot_end) ? 3'd0 : step_next[3:1];
-    wire       command_upper  = slot_end | (~swap_next & step_next[0]);
+    wire command_start  = slot_end & next_search;
+    wire candidate_next = swap_next | command_start | (search_slot & (slot_cycle <= ahead(6'd14)));
 
-    wire       candidate_read;
-    wire [2:0] command_index;
-    wire       command_half;
+    wire candidate_read;
 
-    memc_gated_reg #(.WIDTH(5), .HAS_RESET(1)) u_command_decode (
+    memc_gated_reg #(.WIDTH(1), .HAS_RESET(1)) u_command_decode (
         .clk     (clk),
         .load    (enable),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({candidate_next, index_next, command_upper}),
-        .q       ({candidate_read, command_index, command_half})
+        .d       (candidate_next),
+        .q       (candidate_read)
     );
 
-    // The rows of candidate c, half h are in the window at cycle 2c+h+2,
-    // and the winner takes candidate c at cycle 2c+6.
-    wire [5:0] choice_next = slot_cycle - ahead(6'd6);
-    wire [2:0] taken_next  = choice_next[3:1];
+    // The rows of candidate c, half h are in the window at cycle 2c+h+2
+    // and pass the differences and two sum stages. The half sum of h = 0
+    // is held at 2c+5, the candidate sum and score load at 2c+6, and the
+    // winner takes candidate c at 2c+7.
+    wire [5:0] half_step   = slot_cycle - ahead(6'd5);
+    wire [5:0] choice_step = slot_cycle - ahead(6'd7);
+    wire [2:0] half_index  = half_step[3:1];
+    wire [2:0] taken_next  = choice_step[3:1];
     wire       odd_next    = ~slot_cycle[0];
 
     wire [10:0] score_next = {
         search_slot & (slot_cycle >= ahead(6'd2)) & (slot_cycle <= ahead(6'd17)),
         search_slot & (slot_cycle >= ahead(6'd3)) & (slot_cycle <= ahead(6'd18)),
-        search_slot & (slot_cycle >= ahead(6'd4)) & (slot_cycle <= ahead(6'd18)) & ~odd_next,
+        search_slot & (slot_cycle >= ahead(6'd4)) & (slot_cycle <= ahead(6'd19)),
         search_slot & (slot_cycle >= ahead(6'd5)) & (slot_cycle <= ahead(6'd19)) & odd_next,
         search_slot & (slot_cycle >= ahead(6'd6)) & (slot_cycle <= ahead(6'd20)) & ~odd_next,
-        odd_next,
+        search_slot & (slot_cycle >= ahead(6'd7)) & (slot_cycle <= ahead(6'd21)) & odd_next,
+        (half_index == 3'd4) | (half_index == 3'd6) | (half_index == 3'd7),
         taken_next == 3'd0,
-        (taken_next == 3'd4) | (taken_next == 3'd6) | (taken_next == 3'd7),
         taken_next
     };
 
     wire       score_first;
     wire       score_second;
+    wire       score_third;
     wire       score_half;
     wire       score_total;
     wire       score_choice;
-    wire       upper_half;
-    wire       choice_first;
     wire       penalised;
+    wire       choice_first;
     wire [2:0] choice_index;
 
     memc_gated_reg #(.WIDTH(11), .HAS_RESET(1)) u_score_decode (
@@ -137,8 +135,8 @@ module memc_search #(
         .rst     (rst),
         .scan_en (scan_en),
         .d       (score_next),
-        .q       ({score_first, score_second, score_half, score_total, score_choice,
-                   upper_half, choice_first, penalised, choice_index})
+        .q       ({score_first, score_second, score_third, score_half, score_total, score_choice,
+                   penalised, choice_first, choice_index})
     );
 
     // ==================================================================
@@ -163,8 +161,46 @@ module memc_search #(
 
     wire [511:0] shadow_block;
     wire [63:0]  buffer_data;
-    wire [63:0]  shadow_row   = shadow_block[64*buffer_row +: 64];
-    wire [63:0]  buffer_wdata = buffer_first ? beat_data[63:0] : shadow_row;
+    wire [63:0]  buffer_wdata;
+
+    // Row r is written from a one-hot select decoded at 21+r. Each 16-bit
+    // slice of the write data has its own copy of the select, so no
+    // select net fans out across the 64 data pins.
+    wire [7:0] write_select_next;
+
+    genvar select;
+    generate
+        for (select = 0; select < 8; select = select + 1) begin : g_write_select
+            assign write_select_next[select] = slot_cycle == ahead(6'd22 + select);
+        end
+    endgenerate
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : g_write_slice
+            wire [7:0] write_select;
+
+            memc_gated_reg #(.WIDTH(8), .HAS_RESET(1)) u_write_select (
+                .clk     (clk),
+                .load    (enable),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .d       (write_select_next),
+                .q       (write_select)
+            );
+
+            reg [15:0] slice_data;
+            integer    source;
+
+            always @* begin
+                slice_data = {16{write_select[0]}} & beat_data[16*slice +: 16];
+                for (source = 1; source < 8; source = source + 1)
+                    slice_data = slice_data | ({16{write_select[source]}} & shadow_block[64*source + 16*slice +: 16]);
+            end
+
+            assign buffer_wdata[16*slice +: 16] = slice_data;
+        end
+    endgenerate
 
     memc_sram_256x64 u_block_buffer (
         .clk          (clk),
@@ -176,6 +212,11 @@ module memc_search #(
         .wdata        (buffer_wdata),
         .rdata        (buffer_data)
     );
+
+    always @(posedge clk) begin
+        if (!rst && enable)
+            assert (!(buffer_write && buffer_read)) else $error("memc_search: block buffer read and write on one edge");
+    end
 
     // ==================================================================
     // Shadow and current block
@@ -244,8 +285,39 @@ module memc_search #(
     // Window reads
     // ==================================================================
 
-    wire [11:0] command_fields = candidates[18*command_index+6 +: 12];
-    wire [4:0]  command_line   = command_fields[4:0] + 5'd12 + {2'b00, command_half, 2'b00};
+    // The candidate fields of a command are selected one cycle ahead, so
+    // the read address starts from a register. Their index and half are
+    // decoded at t-2 for command cycle t: 2c+h is t+3 from t = 0 and t-42
+    // from t = 42 to 44.
+    wire [3:0] upcoming_step = (slot_cycle >= 6'd42) ? slot_cycle[3:0] - 4'd10 : slot_cycle[3:0] + 4'd3;
+
+    wire [2:0] upcoming_index;
+    wire       upcoming_half;
+
+    memc_gated_reg #(.WIDTH(4), .HAS_RESET(1)) u_upcoming (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (upcoming_step),
+        .q       ({upcoming_index, upcoming_half})
+    );
+
+    wire [11:0] upcoming_fields = candidates[18*upcoming_index+6 +: 12];
+    wire [4:0]  upcoming_line   = upcoming_fields[4:0] + 5'd12 + {2'b00, upcoming_half, 2'b00};
+
+    wire [3:0] command_offset;
+    wire [2:0] command_word;
+    wire [4:0] command_line;
+
+    memc_gated_reg #(.WIDTH(12), .HAS_RESET(1)) u_command_fields (
+        .clk     (clk),
+        .load    (enable),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       ({upcoming_fields[11:5], upcoming_line}),
+        .q       ({command_offset, command_word, command_line})
+    );
 
     wire       patch_read;
     wire [3:0] patch_rows;
@@ -254,8 +326,8 @@ module memc_search #(
     wire [4:0] patch_line;
 
     wire [3:0] read_rows   = patch_read ? patch_rows : candidate_read ? 4'b1111 : 4'b0000;
-    wire [2:0] read_word   = patch_read ? patch_word : command_fields[7:5];
-    wire [3:0] read_offset = patch_read ? patch_offset : command_fields[11:8];
+    wire [2:0] read_word   = patch_read ? patch_word : command_word;
+    wire [3:0] read_offset = patch_read ? patch_offset : command_offset;
     wire [4:0] read_line   = patch_read ? patch_line : command_line;
 
     wire [319:0] window_rows;
@@ -284,8 +356,6 @@ module memc_search #(
     // Candidate SAD
     // ==================================================================
 
-    // Stage 1 takes differences and pair sums, stage 2 two sums of 16,
-    // stage 3 the half and the candidate sum, stage 4 the winner.
     function [7:0] absolute_difference(input [7:0] first, input [7:0] second);
         reg [8:0] delta;
         begin
@@ -294,46 +364,82 @@ module memc_search #(
         end
     endfunction
 
-    wire [255:0] block_half = upper_half ? current_block[511:256] : current_block[255:0];
-    wire [143:0] pair_sums;
+    // Differences of the 32 pixels of a half. Each line has its own copy
+    // of the half select, which would otherwise fan out to 256 muxes.
+    wire [255:0] differences_next;
 
-    genvar pair;
+    genvar line;
+    genvar column;
     generate
-        for (pair = 0; pair < 16; pair = pair + 1) begin : g_pair
-            localparam integer LINE   = pair / 4;
-            localparam integer COLUMN = 2 * (pair % 4);
+        for (line = 0; line < 4; line = line + 1) begin : g_line
+            wire upper_half;
 
-            wire [7:0] first_difference  = absolute_difference(window_rows[80*LINE + 8*(COLUMN+1) +: 8],
-                                                               block_half[64*LINE + 8*COLUMN +: 8]);
-            wire [7:0] second_difference = absolute_difference(window_rows[80*LINE + 8*(COLUMN+2) +: 8],
-                                                               block_half[64*LINE + 8*(COLUMN+1) +: 8]);
+            memc_gated_reg #(.WIDTH(1), .HAS_RESET(1)) u_half_select (
+                .clk     (clk),
+                .load    (enable),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .d       (odd_next),
+                .q       (upper_half)
+            );
 
-            assign pair_sums[9*pair +: 9] = {1'b0, first_difference} + {1'b0, second_difference};
+            wire [63:0] block_row = upper_half ? current_block[256 + 64*line +: 64] : current_block[64*line +: 64];
+
+            for (column = 0; column < 8; column = column + 1) begin : g_column
+                assign differences_next[64*line + 8*column +: 8] = absolute_difference(window_rows[80*line + 8*(column+1) +: 8],
+                                                                                      block_row[8*column +: 8]);
+            end
         end
     endgenerate
 
-    wire [143:0] stage_1;
+    wire [255:0] differences;
 
-    memc_gated_reg #(.WIDTH(144)) u_stage_1 (
+    memc_gated_reg #(.WIDTH(256)) u_differences (
         .clk     (clk),
         .load    (enable & score_first),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       (pair_sums),
+        .d       (differences_next),
+        .q       (differences)
+    );
+
+    // sums of four pixels
+    wire [79:0] quad_sums;
+
+    genvar quad;
+    generate
+        for (quad = 0; quad < 8; quad = quad + 1) begin : g_quad
+            memc_sum_tree #(.LEVELS(2), .WIDTH(8)) u_tree (
+                .terms   (differences[32*quad +: 32]),
+                .carries (3'd0),
+                .sum     (quad_sums[10*quad +: 10])
+            );
+        end
+    endgenerate
+
+    wire [79:0] stage_1;
+
+    memc_gated_reg #(.WIDTH(80)) u_stage_1 (
+        .clk     (clk),
+        .load    (enable & score_second),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .d       (quad_sums),
         .q       (stage_1)
     );
 
+    // sums of lines 0 and 1, lines 2 and 3
     wire [23:0] group_sums;
 
-    memc_sum_tree #(.LEVELS(3), .WIDTH(9)) u_tree_low (
-        .terms   (stage_1[71:0]),
-        .carries (7'd0),
+    memc_sum_tree #(.LEVELS(2), .WIDTH(10)) u_tree_low (
+        .terms   (stage_1[39:0]),
+        .carries (3'd0),
         .sum     (group_sums[11:0])
     );
 
-    memc_sum_tree #(.LEVELS(3), .WIDTH(9)) u_tree_high (
-        .terms   (stage_1[143:72]),
-        .carries (7'd0),
+    memc_sum_tree #(.LEVELS(2), .WIDTH(10)) u_tree_high (
+        .terms   (stage_1[79:40]),
+        .carries (3'd0),
         .sum     (group_sums[23:12])
     );
 
@@ -341,33 +447,40 @@ module memc_search #(
 
     memc_gated_reg #(.WIDTH(24)) u_stage_2 (
         .clk     (clk),
-        .load    (enable & score_second),
+        .load    (enable & score_third),
         .rst     (rst),
         .scan_en (scan_en),
         .d       (group_sums),
         .q       (stage_2)
     );
 
-    wire [12:0] half_next = {1'b0, stage_2[11:0]} + {1'b0, stage_2[23:12]};
-    wire [12:0] half_sum;
-    wire [13:0] candidate_sum;
+    // The first half is held with and without the penalty, so the score
+    // is a plain sum and the winner compare starts from a register.
+    wire [12:0] half_next    = {1'b0, stage_2[11:0]} + {1'b0, stage_2[23:12]};
+    wire [13:0] penalty_next = {1'b0, half_next} + (penalised ? {4'd0, penalty} : 14'd0);
 
-    memc_gated_reg #(.WIDTH(13)) u_half (
+    wire [12:0] half_sum;
+    wire [13:0] half_score;
+
+    memc_gated_reg #(.WIDTH(27)) u_half (
         .clk     (clk),
         .load    (enable & score_half),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       (half_next),
-        .q       (half_sum)
+        .d       ({penalty_next, half_next}),
+        .q       ({half_score, half_sum})
     );
 
-    memc_gated_reg #(.WIDTH(14)) u_candidate_sum (
+    wire [13:0] candidate_sum;
+    wire [14:0] score;
+
+    memc_gated_reg #(.WIDTH(29)) u_candidate_sum (
         .clk     (clk),
         .load    (enable & score_total),
         .rst     (rst),
         .scan_en (scan_en),
-        .d       ({1'b0, half_sum} + {1'b0, half_next}),
-        .q       (candidate_sum)
+        .d       ({{1'b0, half_score} + {2'b00, half_next}, {1'b0, half_sum} + {1'b0, half_next}}),
+        .q       ({score, candidate_sum})
     );
 
     // ==================================================================
@@ -375,8 +488,6 @@ module memc_search #(
     // ==================================================================
 
     // Candidates 4, 6 and 7 carry the penalty; a tie keeps the lower index.
-    wire [14:0] score       = {1'b0, candidate_sum} + (penalised ? {5'd0, penalty} : 15'd0);
-
     wire [46:0] winner_kept;
     wire [14:0] best_score  = winner_kept[46:32];
     wire [13:0] winner_sad  = winner_kept[31:18];
@@ -441,8 +552,16 @@ module memc_search #(
     wire buffer_due = next_search & (slot_cycle >= 6'd22) & (slot_cycle <= 6'd37);
     wire rows_due   = (slot_cycle == 6'd22) | (slot_cycle == 6'd23) | ((slot_cycle >= 6'd31) & (slot_cycle <= 6'd38));
     wire read_due   = (next_search & slot_end) | (search_slot & (slot_cycle <= 6'd14));
-    wire [3:0] command_step = slot_cycle[3:0] + 4'd1;
-    wire [5:0] choice_step  = slot_cycle - 6'd6;
+
+    wire [3:0]  command_step   = slot_end ? 4'd0 : slot_cycle[3:0] + 4'd1;
+    wire [11:0] command_source = candidates[18*command_step[3:1]+6 +: 12];
+    wire [4:0]  command_due    = command_source[4:0] + 5'd12 + {2'b00, command_step[0], 2'b00};
+    wire [5:0]  half_due       = slot_cycle - 6'd5;
+    wire [5:0]  choice_due     = slot_cycle - 6'd7;
+    wire [7:0]  select_due     = (slot_cycle >= 6'd22 && slot_cycle <= 6'd29) ? 8'd1 << (slot_cycle - 6'd22) : 8'd0;
+    wire [3:0]  half_selects   = {g_line[3].upper_half, g_line[2].upper_half, g_line[1].upper_half, g_line[0].upper_half};
+    wire [31:0] write_selects  = {g_write_slice[3].write_select, g_write_slice[2].write_select,
+                                  g_write_slice[1].write_select, g_write_slice[0].write_select};
 
     always @(posedge clk) begin
         if (!rst && enable) begin
@@ -452,22 +571,26 @@ module memc_search #(
             assert (buffer_write == (buffer_due & (slot_cycle <= 6'd29))) else $error("memc_search: block buffer write decode");
             assert ((|shadow_load) == (next_search & rows_due)) else $error("memc_search: shadow decode");
             assert (candidate_read == read_due) else $error("memc_search: command decode");
-            assert (score_first == (search_slot & (slot_cycle >= 6'd2) & (slot_cycle <= 6'd17))) else $error("memc_search: stage 1 decode");
-            assert (score_second == (search_slot & (slot_cycle >= 6'd3) & (slot_cycle <= 6'd18))) else $error("memc_search: stage 2 decode");
-            assert (score_half == (search_slot & (slot_cycle >= 6'd4) & (slot_cycle <= 6'd18) & ~slot_cycle[0])) else $error("memc_search: half decode");
-            assert (score_total == (search_slot & (slot_cycle >= 6'd5) & (slot_cycle <= 6'd19) & slot_cycle[0])) else $error("memc_search: total decode");
-            assert (score_choice == (search_slot & (slot_cycle >= 6'd6) & (slot_cycle <= 6'd20) & ~slot_cycle[0])) else $error("memc_search: winner decode");
+            assert (score_first == (search_slot & (slot_cycle >= 6'd2) & (slot_cycle <= 6'd17))) else $error("memc_search: difference decode");
+            assert (score_second == (search_slot & (slot_cycle >= 6'd3) & (slot_cycle <= 6'd18))) else $error("memc_search: stage 1 decode");
+            assert (score_third == (search_slot & (slot_cycle >= 6'd4) & (slot_cycle <= 6'd19))) else $error("memc_search: stage 2 decode");
+            assert (score_half == (search_slot & (slot_cycle >= 6'd5) & (slot_cycle <= 6'd19) & slot_cycle[0])) else $error("memc_search: half decode");
+            assert (score_total == (search_slot & (slot_cycle >= 6'd6) & (slot_cycle <= 6'd20) & ~slot_cycle[0])) else $error("memc_search: total decode");
+            assert (score_choice == (search_slot & (slot_cycle >= 6'd7) & (slot_cycle <= 6'd21) & slot_cycle[0])) else $error("memc_search: winner decode");
             if (buffer_write | buffer_read)
-                assert (buffer_row == slot_cycle[2:0] + 3'd2 && buffer_first == (slot_cycle == 6'd22 || slot_cycle == 6'd30)) else $error("memc_search: block buffer row");
+                assert (buffer_row == slot_cycle[2:0] + 3'd2) else $error("memc_search: block buffer row");
+            if (buffer_write)
+                assert (write_selects == {4{select_due}}) else $error("memc_search: block buffer write select");
             if (|shadow_load)
                 assert (beat_rows == (slot_cycle <= 6'd23)) else $error("memc_search: shadow source");
             if (candidate_read)
-                assert (command_index == (slot_end ? 3'd0 : command_step[3:1]) && command_half == (~slot_end & command_step[0])) else $error("memc_search: command index");
+                assert ({command_offset, command_word} == command_source[11:5] && command_line == command_due) else $error("memc_search: command fields");
             if (score_first)
-                assert (upper_half == slot_cycle[0]) else $error("memc_search: block half");
+                assert (half_selects == {4{slot_cycle[0]}}) else $error("memc_search: block half");
+            if (score_half)
+                assert (penalised == (half_due[3:1] == 3'd4 || half_due[3:1] == 3'd6 || half_due[3:1] == 3'd7)) else $error("memc_search: penalty index");
             if (score_choice)
-                assert (choice_index == choice_step[3:1] && choice_first == (choice_index == 3'd0) &&
-                        penalised == (choice_index == 3'd4 || choice_index == 3'd6 || choice_index == 3'd7)) else $error("memc_search: winner index");
+                assert (choice_index == choice_due[3:1] && choice_first == (choice_index == 3'd0)) else $error("memc_search: winner index");
         end
     end
 
