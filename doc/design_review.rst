@@ -882,3 +882,181 @@ between a routed wire and special wiring (missed on the test design, and
 14 times in run r24). Each new marker that names a held net releases that
 net, which is routed with the changed nets in one more round. Obstructions
 at the markers, tried first in run r23, left shorts at M2 pins.
+
+7 Release 2.0
+=============
+
+7.1 Findings of the review of the 2.0 plan
+------------------------------------------
+
+The plan for the 1.2 GHz grade (specification, section 13) was read against
+the requirements and the measured figures of runs r21 and r26. Its findings
+are listed below with their fixes and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets shrink with the period by their share of 107.8 ps.
+       fabric_in had +12.6 ps in r26 and goes to about -36 ps, pix_tready
+       from +44.3 to about -20 ps. fabric_in stage 1 already sits in a
+       fence at the west edge, so moving it gains nothing.
+     - serious
+     - Both paths budgeted as a setup window at SS and a hold window at FF
+       (specification, section 13.4). fabric_in keeps its RTL and fence,
+       and its hold delay is sized to the window by repairing hold against
+       the 833 ps setup window. pix_tready takes no stage: the pixel skid
+       buffer reads its entries through a pointer, so the port reaches
+       eight flops through three gates.
+     - r26 timed at 833.33 ps (``runs/r28_trial833.rst``): fabric_in
+       -36.2 ps, 128 of 528 bits, each with at least 30 ps of hold to
+       spare; pix_tready -20.6 ps. Placed trial of the 2.0 RTL in the same
+       record. Sign-off slack of both levels is open until the first full
+       pass.
+   * - G2
+     - The enable is the AND of the fill skid buffer's beat flag and the
+       pixel skid buffer's room flag. Copies that register the port pins
+       would deadlock the ready_after_valid run, and flat synthesis merges
+       equal registers.
+     - serious
+     - The definition is kept and no stage is added. The enable is not
+       replicated: on r26 at 833.33 ps it has +36.2 ps, unplaced +312 ps
+       on the 2.0 netlist. The remedy, if a run shows it short, is
+       specified with its copy-agreement assertion (section 13.5).
+     - Locked bench (``stall``, ``ready_after_valid``) at both periods;
+       the enable's slack in the placed trial. No copy exists, so no
+       copy-agreement assertion is in the RTL.
+   * - G3
+     - The luma macros are free only at cycle 28. Two stages ahead of the
+       patch reads would read line 8s+8 of macro 0 at cycle 29, on fill
+       pair 0 of a zero winner, so a word is lost. The RGB macros have no
+       free cycle.
+     - serious
+     - One stage ahead of the patch reads (reads 23 to 28), none at a
+       macro output. Every macro asserts that it is never read and
+       written on the same edge (section 13.3).
+     - The assertions in every run of ``scripts/run_bench_assert.sh`` at
+       both periods; each was seen to fire on a planted fault. The locked
+       bench's vectors against the model.
+   * - G4
+     - Locking the repository's tb/ would lock 1.0's bench, and a locked
+       tb/ without a pending list leaves only tool rows.
+     - serious
+     - The lock holds 1.1's bench and a pending list of one row ``*``.
+       The project's open items stand in ``tb/pending``. New tests go
+       into a bench outside tb/.
+     - ``signoff lock`` passes. Mutants of the 2.0 RTL run with the
+       locked bench in CI.
+   * - G5
+     - The 2.0 outline sized by the 54% rule is larger than the 47,200
+       um2 goal of the nominal level's locked limits.
+     - serious
+     - The outline is sized again from the 2.0 netlist: 263.088 x 187.920
+       um (49,439 um2) at 53.2%. The goal stays in the lock until the
+       freeze, and ``poteau_memc:goals:die_area_um2`` is listed in
+       ``tb/pending`` with the figure. No SRAM read register.
+     - The floorplan check in CI; the placed trial's floorplan report.
+   * - G6
+     - The 5-hour build aim is missed on measured times: r21's stages took
+       4 h 05 min, and each sign-off about 35 min.
+     - minor
+     - Aim about 5 h 30 min for the 2.0 run alone; the levels are signed
+       off one after the other. Releases 1.0 and 1.1 are rebuilt from
+       their own commits.
+     - Stage times in the records of the 2.0 runs.
+   * - G7
+     - The core reset minimum is 16 cycles, 12 of them for the register
+       port's acknowledge on cfg_clk. At 833 ps 12 cycles are 10.0 ns.
+     - minor
+     - The fast level's bench runs at ``+period_ns=0.833333``.
+     - ``reset_core``, ``reset_xfer`` and ``reset_both`` pass at 0.833333
+       ns in the fast level's bench and in ``scripts/run_bench_assert.sh``.
+   * - G8
+     - Spare cells with tied inputs conflict with the scan shift script's
+       flop count and with check_setup.
+     - minor
+     - No spare cells in 2.0.
+     - None.
+
+7.2 Review of the 2.0 pipeline
+------------------------------
+
+Before the 2.0 RTL was accepted, the requirements and the 2.0 edition of
+the specification and interface specification were read by a reviewer who
+had not written them, working cases through the schedule cycle by cycle.
+It found no fault in the slot, the enable, the per-macro port rule or the
+output. The faults it showed in the text are listed below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan said that every port schedule stays as in 1.0, while the
+       patch reads take cycle 28 and the pixel beats leave two cycles
+       later.
+     - minor
+     - The kept schedules are named: fill beat positions, vector sampling
+       at 44 and ``vec_tvalid``. The two that move are listed (section
+       13.2).
+     - Locked bench: fill and vector checks in every run.
+   * - S2
+     - The last pixel beat of a slot was said to leave by cycle 8 of the
+       next; it is pushed at cycle 8 and valid from cycle 9.
+     - minor
+     - Section 4.2 reworded.
+     - Text.
+   * - S3
+     - The port windows did not say whether their figures carry the 5%
+       derates of sign-off.
+     - minor
+     - They do; section 13.4 says so.
+     - Sign-off timing of both levels.
+   * - S4
+     - The enable's remedy adds loads on pix_tready and fill_tvalid that
+       the port windows did not budget.
+     - minor
+     - The copies stay at their port's edge (one local load each); only
+       the regional ANDs and their trees are repeated (section 13.5).
+     - A placed run with the remedy, if it is ever used.
+   * - S5
+     - The plan did not say what decodes the first lead-in beat once the
+       write buffer works on the consumed beat; decoded as an RGB beat, it
+       would shift every colour.
+     - minor
+     - In the idle state no slot flag is set, so no RGB beat is due; the
+       beat is luma word 0, written at lead-in cycle 1 (section 13.2).
+     - ``reset_core``, ``reset_both`` and ``gap`` start frame pairs after
+       a reset and after a drain and compare every pixel with the model.
+   * - S6
+     - A 4:2 tree of 64 differences has room for 63 carries; the 64th
+       had no stated place, and an all-ones case would sum to 63.
+     - minor
+     - Pixel 63 forms its whole absolute difference (section 13.2).
+     - Locked bench; a dropped carry planted in a scratch copy changed
+       the output and failed the bench.
+   * - S7
+     - The refinement's +777 flops did not match its 2,048 sample flops.
+     - minor
+     - The count is net; the compressor tree saves 1,300 flops in stages
+       1 and 2 (section 13.2). The enable is timed again on the 2.0
+       netlist.
+     - Synthesis cell report; the placed trial.
+   * - S8
+     - The interface specification still gave core_clk at 941.18 ps, and
+       section 10 gave times only at 1.0625 GHz.
+     - minor
+     - A 2.0 edition of the interface specification; section 10 gives
+       both grades.
+     - Text.

@@ -16,9 +16,14 @@ but the register port run on ``core_clk``. This document gives what is seen
 at the ports and registers. The function behind them is given in the
 Poteau-MEMC block specification.
 
-This edition describes release 1.1. It differs from release 1.0 only in
-STATUS bit 1 (``size_invalid``), which reads 0 in release 1.0. The
-differences are marked "(1.1)" in sections 4.2 and 4.3.
+This edition describes release 2.0. Release 1.1 added STATUS bit 1
+(``size_invalid``), which reads 0 in release 1.0; those differences are
+marked "(1.1)" in sections 4.2 and 4.3. Release 2.0 is a faster grade of
+the same block: the ports, registers and stream rules are those of 1.1,
+and core_clk may run at 1.2 GHz. Every port budget is a share of the
+period, so it scales with the clock. In an unstalled run the pixel beats
+leave two core cycles later than in 1.1, which the stream's ready and
+valid carry.
 
 2 Ports
 =======
@@ -30,7 +35,7 @@ delays are 0, the driver is BUFx2_ASAP7_75t_R and the load 4 fF.
 =================  =========  =====  =========  ====================================  ======
 Port               Direction  Width  Clock      Function                              Budget
 =================  =========  =====  =========  ====================================  ======
-core_clk           in         1      --         core clock, 941.18 ps                 --
+core_clk           in         1      --         core clock, 833.33 or 941.18 ps       --
 cfg_clk            in         1      --         register-port clock, 5 ns             --
 core_rst_n         in         1      async      core reset, active low                --
 cfg_rst_n          in         1      async      register-port reset, active low       --

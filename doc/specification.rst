@@ -43,10 +43,14 @@ The RTL that this specification describes is frozen. A later change to it
 needs a reason from a timing or layout report, a review finding or a
 failing test.
 
-This edition describes release 1.1. It differs from release 1.0 only in
-STATUS bit 1, which flags a FRAME_SIZE outside the legal range (section
-6), and it is made as a functional ECO on the routed layout of 1.0
-(section 12). The parts that differ are marked "(1.1)".
+This edition describes release 2.0, a faster grade of the same block. It
+carries the function of release 1.1, in which STATUS bit 1 flags a
+FRAME_SIZE outside the legal range (section 6), and it is closed at
+1.2 GHz (833.33 ps) at the slow corner. The same layout is signed off again
+at 1.0625 GHz against the limits of 1.0. The pipeline stages that 2.0 adds
+keep the slot, the fill beat positions, the vector port's timing and every
+output bit (section 13). The
+parts that differ from 1.0 are marked "(2.0)".
 
 2 Function
 ==========
@@ -249,35 +253,45 @@ vector store holds exactly three block rows.
 The search schedule inside a slot is given below. Cycle numbers count from
 the slot's first read. Candidate c is read at cycles 2c and 2c+1, so
 candidates 0 to 4 are read at cycles 0 to 9 and 5 to 7 at cycles 10 to 15.
+A step at cycle t is registered at the edge that ends cycle t. Where a lane
+step has two cycles, the second is the second pass of four lanes.
 
-======================================  ======================
-Step                                    Cycles
-======================================  ======================
-candidate reads, 4 rows a cycle         0 to 15
-differences and sums, 4 stages          2 to 19
-scores compared, winner valid           6 to 20, from 21
-patch reads (a second read of the left  22 to 27
-column word where x0 is a multiple of
-8)
-lanes take patch and block, two passes  30 and 31
-lane SADs, choice against the winner    33 to 35
-final vector register loaded            37
-final vector sampled by vector store    44
-left-dependent candidates of next slot  read at next slot's 10
-======================================  ======================
+======================================  =============  ===============
+Step                                    1.0            2.0
+======================================  =============  ===============
+candidate reads, 4 rows a cycle         0 to 15        0 to 15
+absolute differences of 32 pixels       2 to 17        2 to 17
+sums of four pixels                     --             3 to 18
+sums of two lines                       3 to 18        4 to 19
+candidate SAD and score                 5 to 19        6 to 20
+scores compared, winner valid           6 to 20, 21    7 to 21, 22
+patch read commands                     21 to 26       22 to 27
+patch reads at the luma macros          22 to 27       23 to 28
+patch register loaded                   24 to 29       25 to 30
+lane samples                            --             31, 32
+lane differences, current block used    30, 31         32, 33
+lane sums, two stages                   31 to 33       33 to 35
+merge, four lanes to two                33, 34         35, 36
+choice against the winner               34, 35         36, 37
+final vector register loaded            37             38
+final vector sampled by vector store    44             44
+left-dependent candidates of next slot  read at 10     read at 10
+======================================  =============  ===============
 
-The final vector of slot n is ready at cycle 37 and needed by candidate 5
-of slot n+1 at cycle 10, that is cycle 55 of slot n, which leaves 18 cycles
-of margin for pipelining found at closure. The current-block register is
-double-buffered and swaps at the slot boundary, and the lanes take the
-block at cycles 30 and 31, so 13 cycles of pipelining can still be added
-ahead of the lanes without a block register of their own.
+(2.0) The final vector of slot n is loaded at cycle 38. The vector store
+samples it at cycle 44, and the candidate unit takes it into its update
+register at cycles 0 to 2 of slot n+1, so the recursion has 6 cycles of
+margin before its first reader and 17 before candidate 5 is read at cycle
+10 of slot n+1. The current-block register is double-buffered and swaps at
+the slot boundary. The lanes use the block at cycles 32 and 33, 11 cycles
+before the swap.
 
 The RGB window is read at cycles 13 to 44 of a render slot and written at
 cycles 0 to 12. In a full cell row read i falls at cycle 13+i; in a
 half-height row each segment reads on its first steps, so read k falls at
-cycle 13+k or later. A pixel beat leaves the skid buffer eight cycles after
-its last read, so the last beats of a slot leave by cycle 6 of the next.
+cycle 13+k or later. (2.0) A pixel beat is pushed into the skid buffer nine
+cycles after its last read (seven in 1.0), so the last beat of a slot is
+pushed at cycle 8 of the next and is valid at the port from cycle 9.
 
 4.3 Fill stream
 ---------------
@@ -387,7 +401,8 @@ its group.
 =========  ===========  ==================================================
 Clock      Period       Domain
 =========  ===========  ==================================================
-core_clk   941.18 ps    everything but the register port
+core_clk   833.33 ps    everything but the register port; 941.18 ps in the
+                        1.0625 GHz grade
 cfg_clk    5 ns         register-port handshake, asynchronous to core_clk
 =========  ===========  ==================================================
 
@@ -401,9 +416,11 @@ beat, and the pixel skid buffer has room for one beat. The pixel term is the
 room flag, not ``pix_tready``, so a compositor that waits for valid before
 raising ready still receives pixels. The enable drives the enable pins of the
 clock gates, at most 64 flops each; each unit adds its own activity term.
-The skid buffers, the pass-through, the register-port handshake, the reset
-synchronisers and the vector port's valid flop are not gated by it, and the
-register file is gated by its own write strobes.
+The skid buffers' flags, the pass-through, the register-port handshake, the
+reset synchronisers and the vector port's valid flop are not gated by it,
+and the register file is gated by its own write strobes. (2.0) The two data
+entries of the pixel skid buffer are clocked only by a push into them, which
+happens on an enabled cycle, so a stall never changes them.
 
 5.3 Resets
 ----------
@@ -560,7 +577,7 @@ final_vector          search, vector_store     16     final vector, valid at t =
 final_sad             search, vector_store     14     its SAD
 upper_vector          vector_store, search     16     candidate 3 source, stable from t = 0 to 44
                                                       of the search slot
-rgb_write_enable      fill, render             3      write R, G, B macro this cycle
+rgb_write_enable      fill, render             3      write R, G, B macro in the next enabled cycle
 rgb_write_address     fill, render             3x6    address per macro
 rgb_write_data        fill, render             3x256  data per macro
 pixel_room            render, control          1      registered room flag of the pixel skid buffer
@@ -579,15 +596,15 @@ One block is searched per slot, so the search holds 45 cycles per block,
 the specification's bound. The figures for a frame pair at full size follow
 from the slot count.
 
-===============================  ================  ============
-Item                             Cycles            Time
-===============================  ================  ============
-one slot                         45                42.4 ns
-both eyes' 115,200 blocks        5,184,000         4.88 ms
-frame pair with lead-in, drain   5,205,645         4.90 ms
-7,372,800 pixels at 2 a cycle    3,686,400         3.47 ms
-frame interval at 120 Hz         --                8.33 ms
-===============================  ================  ============
+===============================  ==========  ===============  ===============
+Item                             Cycles      at 1.0625 GHz    (2.0) at 1.2 GHz
+===============================  ==========  ===============  ===============
+one slot                         45          42.4 ns          37.5 ns
+both eyes' 115,200 blocks        5,184,000   4.88 ms          4.32 ms
+frame pair with lead-in, drain   5,205,645   4.90 ms          4.34 ms
+7,372,800 pixels at 2 a cycle    3,686,400   3.47 ms          3.07 ms
+frame interval at 120 Hz         --          8.33 ms          8.33 ms
+===============================  ==========  ===============  ===============
 
 The renderer uses 32 of the 45 cycles of a slot, so its pixel rate is 1.42
 pixels a cycle on average over the frame pair.
@@ -715,3 +732,188 @@ routed nets of the kinds that the check also shows on 1.0's route are
 listed in the route's work folder (``new_markers.txt``).
 In run r26 the route routed 69 nets in three rounds (64 changed nets and
 five released held nets) and left four such markers, at one via.
+
+13 Release 2.0, the 1.2 GHz grade
+=================================
+
+13.1 Levels
+-----------
+
+(2.0) One layout is built and signed off twice. Level ``poteau_memc`` holds
+it to the specification's limits at 1.0625 GHz, and level
+``poteau_memc_fast`` to the same limits at 1.2 GHz, with the macro power
+for the IR analysis scaled by 1.2 / 1.0625 (5.65, 5.65 and 3.39 mW). The
+flow implements at 833.33 ps (``constraints/func_fast.sdc``). Both levels
+use the modes ``func`` and ``shift``, the clocks ``core_clk`` and
+``cfg_clk`` and the ports of the interface specification. Every setup path
+has more time at 1.0625 GHz (107.8 ps between registers, 48.5 to 64.7 ps on
+a port path, whose budget is a share of the period) and hold is the same,
+so a layout that meets the fast grade meets the nominal one. The testbench
+runs at each level's period, so the reset minima of section 5.3 are also
+exercised at 833.33 ps.
+
+13.2 Pipeline
+-------------
+
+(2.0) The slot stays 45 cycles and the output is unchanged bit for bit. Of
+the port schedules, the fill beat positions (section 4.3), the vector
+word's sampling at cycle 44 and ``vec_tvalid`` stay exactly as in 1.0.
+Two internal schedules move: the luma patch reads take the idle cycle 28
+(section 13.3), and the pixel beats reach the ready/valid pixel port two
+cycles later in an unstalled run. Stages are added where a path was
+longer than the fast period, and each is budgeted against the memory port
+that it touches, not against the recursion. The table below lists each
+change, the path that it cuts and its cycle.
+
+====================  =========================================  ================  ======
+Unit                  Change                                     Cycle             Flops
+====================  =========================================  ================  ======
+memc_search           differences register ahead of the          2 to 17; winner   +329
+                      candidate sums; penalty added where the    from 22
+                      first half is held; command fields picked
+                      a cycle ahead; copies of the half, tag
+                      and block-buffer selects near their loads
+memc_refine           patch reads and loads one cycle later;     22 to 38          +777 net
+                      half-pel samples registered in each lane
+                      (512 a lane), 4:2 compressor sums; merge
+                      and choice compare side by side
+memc_render           step number and slot values registered     8+i to 22+i       +1,414
+                      ahead of the step decode; samples and
+                      products registered after the read data,
+                      so a beat is pushed at 22+i (was 20+i);
+                      RGB write port registered beside the
+                      macros
+memc_fill             write buffer works on the consumed beat    q+0, write q+1    -10
+                      a cycle ahead of its write
+memc_render           pixel skid buffer entries written by       --                +6
+                      pushes and read through a pointer
+memc_vector_store     local copies of the slot positions and     0 to 6            +76
+                      frame size; access decode two cycles
+                      ahead; address register with a data
+                      enable
+====================  =========================================  ================  ======
+
+The flop counts are net, from the synthesised netlists of each change. In
+memc_refine the samples add 2,048 flops (512 a lane) and the compressor
+tree saves 1,028 in stage 1 and 272 in stage 2. The lanes take their
+samples at cycles 31 and 32 and use the current block at 32 and 33. The
+sums are a tree of 4:2 compressors over the folded differences
+({carry, low} = a + ~s, |a - s| = (low ^ ~carry) + carry). The carries of
+pixels 0 to 62 go into the tree's free low bits and the final adder's
+carry-in, and pixel 63 forms its whole |a - s|, so no lane stage holds more
+than 12 XOR levels. An unscored neighbour carries a set top bit in its
+15-bit compare key, so it loses every compare without a separate test.
+
+In the pixel skid buffer a push writes the entry named by a write pointer,
+and the outputs show the entry named by a read pointer, held in five
+copies that each select ten bits. ``pix_tready`` reaches only the
+occupancy, room and pointer flops (eight flops, three gates). There is no
+combinational path from ``pix_tready`` to an output, ``pix_tvalid`` is
+never withdrawn, and the entry under the read pointer is written only
+while the buffer is empty. Assertions check that the pointer copies agree
+and that the write pointer names the free entry.
+
+In the idle state no slot flag is set, so no RGB beat is due. The beat
+taken with ``fill_tuser`` is decoded only as luma word 0 of the lead-in
+(lines -8 and -7, address 168 of macros 0 and 1) and written at lead-in
+cycle 1, as in 1.0, also in the first cycle after a core reset and right
+after a drain.
+
+13.3 Memory ports
+-----------------
+
+(2.0) Each macro's use of its single port in a main slot is given below.
+Every macro has an assertion, at the point where its read and write
+requests meet, that it is never read and written on the same edge.
+
+===============  ================  ========================  =========================
+Macro            Reads             Writes                    Change from 1.0
+===============  ================  ========================  =========================
+luma, 4          candidates 0 to   fill 29 to 40             patch reads one cycle
+                 15; patch 23 to                             later, into the free
+                 28                                          cycle 28
+RGB, 3           render 13 to 44   fill 0 to 12              none; the write port is
+                                                             registered beside the
+                                                             macros
+block buffer     30 to 37          22 to 29                  none
+vector store     3, 4, 5           6, every fourth slot      none
+===============  ================  ========================  =========================
+
+A further stage ahead of the patch reads would move them to 24 to 29, where
+line 8s+8 in macro 0 meets fill pair 0 for a zero winner, so it would have
+to move the luma fill writes and the ring update with it, by at most four
+cycles. No read register is added at a macro output, since it would move
+the patch reads into the fill writes.
+
+13.4 Port budgets
+-----------------
+
+(2.0) Each port budget is a share of the period, so each port path loses
+its share of the 107.8 ps between the grades (fabric_in 48.5 ps, the fill
+and vector ports 59.3 ps, the pixel port 64.7 ps). Two input paths had
+little margin at 1.0625 GHz, and their windows are set out below from run
+r26's layout timed at 833.33 ps with its extracted wires and the 5% derates
+of sign-off on cells, nets and clock paths. An input budget B
+counts from the mean register arrival M, and the first flop's clock arrives
+at C. The path from the pin to the flop must take at most
+T - B - 28 ps - t_su + (C - M) at SS, with C early, and at least
+8 ps + t_h + (C - M) at FF, with C late.
+
+The figures of both paths are given below.
+
+====================  ==========  ==========
+Figure (r26, 833 ps)  fabric_in   pix_tready
+====================  ==========  ==========
+input budget B        458.3 ps    333.3 ps
+C - M at SS           -65.3 ps    -78.6 ps
+setup time            25.7 ps     24.5 ps
+longest path allowed  256.0 ps    368.9 ps
+path in r26 at SS     up to 292   389.6 ps
+C - M at FF           +23.3 ps    --
+hold time             5.4 ps      --
+shortest path needed  36.7 ps     --
+path in r26 at FF     47 to 123   --
+====================  ==========  ==========
+
+The fabric_in window runs from 37 ps at FF to 256 ps at SS. The path is the
+port buffer, a hold delay cell and the stage-1 flop in its fence at the
+west edge. Delay cells are about 2.6 times slower at SS than at FF, and the
+clock tree 1.6 times. In r26 the hold repair, working against the 941 ps
+setup window, chose HB4xp67 cells (61 ps at FF, 158 ps at SS), and each of
+the 128 bits over the 833 ps window had at least 30 ps of hold to spare
+(median 75 ps). The RTL and the fence stay as in 1.0. The flow now repairs
+hold against the 833 ps setup window, which OpenROAD's hold repair does not
+break, so it must choose smaller delay cells there. The stage-1 clock
+stays inside the port skew window of the limits. The first full pass
+checks every bit against both ends of the window.
+
+pix_tready is an AXI4-Stream ready and takes no register stage. The
+pointer-read skid buffer (section 13.2) leaves it about 150 ps of derated
+logic and wire in its 369 ps window, which already holds the 5% derates.
+
+13.5 Enable
+-----------
+
+(2.0) The enable keeps its definition and takes no stage. On r26's layout
+at 833.33 ps its worst path (from ``fill_has_beat`` to a lane clock gate)
+has +36.2 ps, though the clock gates' clock pins sit early in the tree.
+Unplaced, the 2.0 netlist gives it +312 ps. It is therefore not
+replicated, and the placed and routed 2.0 runs time it again with the
+2,048 sample flops of the lanes, which add clock gates in the lane region
+where its worst path ends. Where a run shows it short, the remedy is
+copies of both whole flag machines (the fill occupancy from
+``fill_tvalid``, the pixel occupancy and room flag from ``pix_tready`` and
+the push), each computing its next state from its own outputs, with an
+assertion that all copies agree every cycle. The copies stay at their
+port's edge, so each port gains one local load a copy, and only the AND of
+one fill copy and one pixel copy, and its buffer tree, is repeated for each
+region of clock gates. The paths from the flag flops to the ANDs cross the
+die as the single pair does today.
+
+13.6 Synthesis
+--------------
+
+(2.0) ABC maps each kept unit as a whole and relaxes its shorter paths
+towards the delay of its deepest one, and its delay target did not change
+the netlist. ``memc_refine`` is therefore kept as a unit of its own inside
+``memc_search``, which gains the lane stages about 60 ps at 833 ps.

@@ -4,8 +4,10 @@
 controller. It estimates one motion vector per 8x8 luma block of each
 rendered frame (2560x1440 per eye, both eyes, 60 Hz) and renders the frame
 again half a frame later for the 120 Hz panel. It is a flat ASAP7 hard
-macro of 257.04 x 183.60 um with nine SRAM macros, clocked at 1.0625 GHz
-at the slow corner.
+macro with nine SRAM macros. The signed-off release is 1.1 (commit
+2c44b98), 257.04 x 183.60 um at 1.0625 GHz at the slow corner. Release 2.0,
+a 1.2 GHz speed grade of the same block that is signed off at both
+frequencies, is in development at the head and is not signed off.
 
 ![routed layout of run r21](runs/r21_layout_small.png)
 
@@ -15,17 +17,62 @@ at the slow corner.
 |---|---|---|---|
 | 1.0 | c718b35 | the block as first handed off | signed off by r21, r22 and r26 |
 | 1.1 | 2c44b98 | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | signed off by r26 (run commit 4c5e5db) |
+| 2.0 | head | the 1.2 GHz grade: STATUS bit 1 in the RTL, pipeline for 833.33 ps, one layout signed off at 1.2 GHz and 1.0625 GHz | in development, not signed off |
 
 The repository carries no tags, so each release is named by its commit.
-Release 1.0 stays buildable beside 1.1: its RTL, testbench and flow
-scripts are unchanged, `make` rebuilds its database and
-`signoff/poteau_memc.toml` signs it off. `make signoff` builds and signs
-off both levels.
+Releases 1.0 and 1.1 are rebuilt from their own commits, each in a new
+checkout with `build/` linked to an empty folder:
+
+    git checkout c718b35 && make signoff    # release 1.0
+    git checkout 2c44b98 && make signoff    # release 1.1, with 1.0 as its base
+
+At 2c44b98, `make signoff` builds 1.0 to its eco stage, applies the 1.1
+ECO on that database and signs off both levels (`poteau_memc` and
+`poteau_memc_eco1`). At the head, `make signoff` builds the one 2.0 layout
+and signs it off as `poteau_memc` and `poteau_memc_fast`.
+
+## Release 2.0, in development
+
+Release 2.0 is a faster grade of the same block. It carries the function
+of 1.1, is implemented at 1.2 GHz (833.33 ps) at SS with hold at FF, and
+the same layout is signed off again at 1.0625 GHz against the limits of
+1.0. The plan is section 13 of the specification, and its review is
+section 7 of `doc/design_review.rst`.
+
+| Level | Configuration | Limits | Core clock | Bench period |
+|---|---|---|---|---|
+| `poteau_memc` | `signoff/poteau_memc.toml` | `signoff/poteau_memc.limits.toml` | 941.18 ps, `constraints/func.sdc` | 0.941176 ns (`design.json`) |
+| `poteau_memc_fast` | `signoff/poteau_memc_fast.toml` | `signoff/poteau_memc_fast.limits.toml` | 833.33 ps, `constraints/func_fast.sdc` | 0.833333 ns (`design_fast.json`) |
+
+Both levels share `signoff/common.toml` and judge the same netlist,
+database and GDS. The testbench in `tb/` and `tests/cases/` is locked: it
+is release 1.1's, and 2.0 reaches the grade without changing a test. Open
+items stand in `tb/pending`.
+
+### What changed from 1.1
+
+* STATUS bit 1 moved from the 1.1 ECO patch into `rtl/memc_regs.v`.
+* The search gets one more SAD stage (winner from cycle 22), the
+  refinement reads its patch a cycle later into the luma macros' free
+  cycle 28 and registers the half-pel samples in each lane (final vector
+  at 38), and the renderer registers its step decode, samples, products
+  and RGB write port, so a pixel beat leaves two cycles later. The slot,
+  the fill positions, the vector port's timing and every output bit are
+  unchanged.
+* `pix_tready` reaches only eight flops: the pixel skid buffer reads its
+  two entries through a pointer. The vector store works from local copies
+  of the slot positions and frame size.
+* Every SRAM macro asserts that it is never read and written on the same
+  edge.
+* The 1.1 ECO stage, patch and sign-off level left the head. The route of
+  changed nets (`eco/eco_route_nets.tcl`) stays for a later ECO.
+
 
 ## Release 1.1
 
 Release 1.1 of `poteau_memc` is commit 2c44b98, and it is **signed
-off**. Run r26 (`runs/r26_release11.rst`), a `make signoff` of commit
+off**. The files and targets named in this section are those of that
+commit. Run r26 (`runs/r26_release11.rst`), a `make signoff` of commit
 4c5e5db in a new checkout, gave `SIGNOFF PASS poteau_memc_eco1: 29 passed` (antenna,
 rebuilt, levels, faults and record not applicable) and `SIGNOFF PASS
 poteau_memc: 28 passed`, and every own check passed on both final
@@ -215,10 +262,11 @@ or weaknesses found in the runs.
 | `tb/` | top-level testbench, SRAM and clock-gate models |
 | `model/` | Python reference model, case generator and schedule check |
 | `tests/cases/` | generated test inputs and expected outputs |
-| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
+| `constraints/` | SDC by mode and grade (`func.sdc` at 1.0625 GHz, `func_fast.sdc` at 1.2 GHz, `shift.sdc`) |
 | `flow/` | ORFS synthesis settings and the Tcl stages after it |
 | `scripts/` | flow stage driver, CI recipe, view and own checks |
-| `signoff/` | sign-off configuration, the specification's limits and the pending misses |
+| `eco/` | route of changed nets on a routed database, for ECOs |
+| `signoff/` | sign-off configuration of both grades and their limits; the open items are in `tb/pending` |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 
 ## Tools
@@ -237,36 +285,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It checks the reference model, runs `signoff run signoff/poteau_memc.toml
---only lock,design,bench,coverage,mutants`, repeats the bench with the RTL's
-assertions on (the sign-off bench builds without them), runs the four-state
-reset simulation, takes the flow through global placement, runs `signoff
-run --early` on the placed database and holds it to the floorplan and scan
-targets. The checks that read only the RTL run beside the flow, and the
-three checks of the placed database run together. From an empty build
-folder it took 24.7 minutes at commit e76586a, on a 15-core machine that
-was running the synthesis and global placement of run r11 at the same
-time. It stays above the 20-minute aim because synthesis (4 to 5.5
-minutes, most of it ABC mapping the units one after another) and global
-placement (15 to 17 minutes) run in sequence. Global placement spends
-about 11 of its minutes in the first timing-driven repair and rebuffering
-pass, and averages little more than one of its four threads, so more
-threads would not shorten it. At commit 593059c, with the pass-through
-stages placed by bit, CI took 36.8 minutes with synthesis from its cache,
-beside two trial runs: global placement alone took 35 minutes there, as it
-took 32 minutes in trials r14c and r14d, whose routability passes ran 12
-rounds where r11's ran 7. At commit a23d977 it took 27.2 minutes, also
-with synthesis cached and beside trials, and at 6d9b377 26.3 minutes,
-with synthesis cached and a global route trial beside it. These runs
-passed every step, with `FIGURE block_cycles` 45 and 79,927 cycles in
-the workload run.
-
-For release 1.1, CI also runs `signoff run signoff/poteau_memc_eco1.toml
---only lock,design,bench,coverage,mutants` on the patched copy, the size
-flag's mutants, the four-state simulation of the 1.1 RTL, and the 1.1
-synthesis with `signoff run --early` on its netlist, all beside the flow.
-A run of `.ci/run` with an empty HOME in a new clone of commit bf70ba8
-passed every step in 43.4 minutes, with the global route of run r23
-beside it, which slowed global placement to 36 minutes.
+--only lock,design,bench,coverage,mutants` and `signoff run
+signoff/poteau_memc_fast.toml --only lock,design,bench`, repeats the bench
+with the RTL's assertions on at both periods (the sign-off bench builds
+without them), runs the four-state reset simulation, takes the flow through
+global placement, runs `signoff run --early` of both levels on the placed
+database and holds it to the floorplan and scan targets. The checks that
+read only the RTL run beside the flow, and the checks of the placed
+database after it. Global placement dominates its time: in release 1.1 a
+local run of `.ci/run` took 43.4 to 57 minutes, of which the flow to global
+placement took 42 to 55.
 
 The release command, which rebuilds every result from committed files:
 
@@ -284,13 +312,9 @@ Other targets are listed below.
 | `make eco` | repair on the routed database: first threshold-voltage swaps, which keep every wire (drivers of slew misses and setup paths to SLVT, hold paths one threshold slower); then the resizer only for what still misses, with the whole block routed again on the repair's guides; the route is kept when nothing else misses; extraction and before-and-after figures |
 | `make finish`, `make gds` | fill, decap, final database, DEF and netlist, then GDS |
 | `make views` | hand-off LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views` |
-| `make eco1-src`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis in the flow variant `eco1` |
-| `make eco1` | the 1.1 ECO on 1.0's database after its eco stage: changed cones, patch, route of the changed nets, extraction and figures, then finish and GDS in the variant `eco1` |
-| `make eco1-views` | the 1.1 hand-off views in `build/views_eco1` |
-| `make signoff` | both releases: 1.0 to its eco stage, then 1.0's views, `signoff run signoff/poteau_memc.toml --record` and own checks beside the ECO, and 1.1's views, `signoff run signoff/poteau_memc_eco1.toml --record` and own checks after it; the own checks (scan shift on the final netlist with its self-test, four-state reset simulation, utilisation and SLVT share, clock skew and SRAM lead per corner, and for 1.1 the ECO's stage time) run beside each level's sign-off, with summaries in `build/signoff_own/summary.txt` and `build/signoff_own_eco1/summary.txt` |
-| `eco/check_size_mutants.sh eco/poteau_memc_eco1.json OUT` | the size flag's seven planted faults, each of which `+test=size_status` must catch |
+| `make signoff` | the 2.0 layout to its views, then `signoff run signoff/poteau_memc.toml --record` beside the own checks (scan shift on the final netlist with its self-test, four-state reset simulation, utilisation and SLVT share, clock skew and SRAM lead per corner), then `signoff run signoff/poteau_memc_fast.toml --record`; summary in `build/signoff_own/summary.txt` |
 | `python3 model/make_cases.py --out tests/cases` | regenerate the cases from the model |
-| `scripts/run_bench_assert.sh` | the twelve bench runs with the RTL's assertions on |
+| `scripts/run_bench_assert.sh` | the twelve bench runs with the RTL's assertions on, at both grades' periods |
 | `scripts/report_utilisation.sh DB`, `scripts/check_floorplan.sh DB` | utilisation and SLVT share, floorplan and scan targets |
 | `python3 scripts/fit_layer_rc.py --def DEF --spef SPEF --run RUN --out FILE` | capacitance and resistance per um of each routing layer and resistance of each via, fitted to a routed layout's extraction, written as `set_layer_rc` commands |
 | `python3 scripts/report_band.py --def DEF [--sta STA.tsv] [--run RUN] [--out FILE]` | the pass-through band on a routed DEF: routed length per layer of the 528 stage-to-stage paths and its share inside the band, track length and use in the band on M2, M4 and M6 by those nets and by all others, and with a sign-off run's `timing/func/SS/sta.tsv` the setup and hold slack of the stage 2 data pins; fails on a DEF without routed wires |
@@ -316,8 +340,10 @@ eco stage must route again, the whole-block route adds about 2 h.
 
 ## Status
 
-The RTL of release 1.0 has not changed since commit 5660f8f, and release
-1.1 changes it only through `eco/poteau_memc_eco1.patch`. A later RTL change needs a
-reason from a timing or layout report, a review finding or a failing test,
-and is recorded in the run table. Four surviving mutants change no output
-for a legal input (`doc/verification.rst`).
+The RTL of release 2.0 is not frozen. Its pipeline was written into the
+specification (section 13) and reviewed before the RTL changed, and the
+locked bench passes at both periods. Until the freeze, an RTL change needs
+a reason from a timing or layout report, a review finding or a failing
+test, and is recorded in the run table. The RTL of release 1.0 is that of
+commit c718b35, and release 1.1 changes it only through its ECO patch at
+2c44b98.
