@@ -1,0 +1,142 @@
+.. ----------------------------------------------------------------------
+.. r28_trial833.rst   Runs r28 and r29, the 1.2 GHz grade at placement
+.. ----------------------------------------------------------------------
+
+==================================================
+Runs r28 and r29: the 1.2 GHz grade at placement
+==================================================
+
+1 Starting point
+================
+
+Run r26's routed 1.0 layout (database after its eco stage, with its
+extracted SPEF) was timed at 833.33 ps with ``constraints/func_fast.sdc``,
+propagated clocks and the port budgets at the built tree, at SS for setup
+and FF for hold, one corner a session. Setup read -104.8 ps (TNS
+-91,131.8 ps, 2,316 endpoints) and hold +2.8 ps, as at 1.0625 GHz. The
+worst register groups are listed below. This layout was repaired for
+941.18 ps, so the figures show where the logic is long, not what a flow at
+833.33 ps would reach.
+
+===============================================  =========  =========
+Group (worst endpoint's register)                WNS (ps)   Endpoints
+===============================================  =========  =========
+u_search.u_refine.g_lane[].u_lane.u_stage_1      -104.8     990
+u_search.u_stage_1, u_stage_2                    -99.7      82
+u_render.u_a1_step, u_a2_step                    -75.3      11
+u_search.u_luma_window.g_row[].u_row             -69.0      60
+u_render.g_ram[].u_ram (RGB macro inputs)        -65.7      36
+u_search.u_refine.u_best                         -63.8      16
+u_search.u_refine.u_halves                       -60.4      29
+u_render.u_sm_step                               -59.8      49
+u_render.u_sum, u_bank_one, u_bank_zero          -56.3      95
+u_search.u_block_buffer                          -55.2      2
+u_vector_store.u_column_slot                     -50.5      4
+u_search.u_winner                                -45.2      30
+u_passthrough.stage1 (fabric_in)                 -36.2      11
+u_render.tail_beat (pix_tready)                  -20.6      14
+===============================================  =========  =========
+
+The worst paths, cell by cell, showed two kinds. The lanes, the search
+stages and the render sums are deep (10 to 20 adder cells). The row
+extraction, the render steps, the RGB and block-buffer inputs and the
+vector store's column slots are wide: one register drives four levels of
+buffers of fanout 15 to 32 before the logic. Their fixes are in section
+13.2 of the specification.
+
+fabric_in failed setup on 128 of its 528 bits (worst -36.2 ps), and every
+one of those bits had 30 to 126 ps of hold to spare at FF (median 75 ps):
+the hold repair of r26 had put an HB4xp67 cell (61 ps at FF, 158 ps at SS)
+on each. The enable's worst path, from ``fill_has_beat`` to a lane clock
+gate, had +36.2 ps. The windows derived from these figures are in section
+13.4 of the specification.
+
+2 Run r28: the 1.1 RTL at 833.33 ps
+===================================
+
+Run r28 took the RTL of release 1.1 (STATUS bit 1 folded into
+``rtl/memc_regs.v``) through the flow at 833.33 ps to detailed placement,
+with the flow files of 29a6258. Synthesis took 324 s, global placement
+2,412 s and detailed placement 587 s. The outline stayed 1.0's (257.04 x
+183.60 um). At placement, with the placement estimate and ideal clocks,
+the groups below missed.
+
+=========================================  =========  =========
+Group                                      WNS (ps)   Endpoints
+=========================================  =========  =========
+u_search.u_refine.u_halves                 -160.9     15
+u_search.u_refine.u_best                   -99.3      18
+u_search.u_refine.g_lane[].u_lane          -81.2      544
+u_render.u_a1_step, u_a2_step              -62.9      12
+u_search.u_stage_1, u_stage_2              -42.6      52
+u_render.tail_beat (pix_tready)            -36.3      48
+u_search.u_luma_window.u_read_address      -32.8      11
+u_render.u_sm_step                         -23.0      8
+=========================================  =========  =========
+
+Setup read -160.9 ps (TNS -19,161.8 ps, 711 endpoints), against -70.8 ps
+for 1.0 at 941.18 ps at the same stage (r26's place report).
+
+3 Run r29: the 2.0 RTL at placement
+===================================
+
+Run r29 took the 2.0 RTL of commit caa8fba (the four RTL commits from
+cefd192) through the same flow. The figures of both runs at placement are
+given below.
+
+=============================  ==============  ==============
+Figure                         r28, 1.1 RTL    r29, 2.0 RTL
+=============================  ==============  ==============
+synthesised cells              88,490          92,518
+cell area, scan size (um2)     12,570          13,573
+outline (um)                   257.04 x 183.60 263.088 x 187.920
+die area (um2)                 47,193          49,439
+utilisation at floorplan       53.5%           53.2%
+placed cells                   99,546          95,679
+flops                          11,060          13,666
+utilisation at placement       56.2%           54.4%
+SLVT share, placed             17.6%           24.0%
+WNS setup                      -160.9 ps       -35.2 ps
+TNS setup                      -19,161.8 ps    -279.2 ps
+failing endpoints              711             13
+WNS hold, ideal clocks         29.1 ps         31.4 ps
+synthesis, gpl, place (s)      324, 2,412, 587 336, 2,957, 790
+=============================  ==============  ==============
+
+The aim for the RTL was placed setup within 5% of the period (-42 ps) at
+SS, with scan flops, clock gates, 5% derates and 28 ps uncertainty. r29
+meets it. Its remaining misses are listed below.
+
+=========================================  =========  =========
+Group                                      WNS (ps)   Endpoints
+=========================================  =========  =========
+u_search.u_luma_window.u_read_address      -35.2      17
+scan_out[] (functional mode, 40% budget)   -26.4      5
+=========================================  =========  =========
+
+The read address path starts at the winner and runs through the
+refinement's patch-line adder (winner_y + 11 + 4g) into the address
+register. The scan output path is the last flop of chain 15,
+``u_read_address.q[24]``, in the north of the die, driving a 361 ps wire
+to its port on the south edge; the stitch order takes the flop nearest
+the chain's end, and the later repairs buffer such wires. The clock tree
+and the repairs after it were left to act on both.
+
+At placement, with ideal clocks, ``pix_tready`` had +148.7 ps (r28:
+-36.3 ps) and reached the skid buffer's read pointer through three gates.
+``pix_tdata`` had +28.3 ps: the read pointer copy drove 16 loads through a
+BUFx2, which the design repair after the tree sizes. fabric_in had
++255.8 ps on its worst bit before any hold cell; its window is judged
+after the tree's hold repair.
+
+The placement picture is ``runs/r29_place_small.png``. The luma macros
+stand at the north corners, the RGB macros, the block buffer and the
+vector store on the south edge, the logic in the centre, and the two
+pass-through fences at the west and east edges.
+
+4 Not run
+=========
+
+Neither run was taken beyond placement here. Clock skew, hold after the
+tree, the port windows after hold repair, congestion, routing and
+sign-off of the 2.0 layout come with the first full pass (section 5).
