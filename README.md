@@ -49,6 +49,26 @@ database and GDS. The testbench in `tb/` and `tests/cases/` is locked: it
 is release 1.1's, and 2.0 reaches the grade without changing a test. Open
 items stand in `tb/pending`.
 
+### State of 2.0
+
+The 2.0 RTL passes the locked bench at both periods, with coverage and
+mutants (`doc/verification.rst`, section 6). Implemented at 833.33 ps, it
+placed within the aim of 5% of the period (run r29,
+`runs/r28_trial833.rst`). The first full pass of both levels continues
+from that placement, and its figures are not in yet. The RTL is not
+frozen.
+
+| Target | Specification or aim | Measured | Run |
+|---|---|---|---|
+| core clock, placed at SS | 833.33 ps, within -42 ps | -35.2 ps, TNS -279 ps, 13 endpoints (1.1 RTL: -160.9 ps, 711) | r29, r28 |
+| core clock after routing, both levels | 833.33 and 941.18 ps, WNS >= 0 | not reached yet | -- |
+| cycles per block, sustained workload | at most 45 | 45 (79,927 cycles) | bench of caa8fba |
+| stall run | equal to the unstalled run | equal, at both periods | bench of caa8fba |
+| outline | 1.4 wide as tall, 54% | 263.088 x 187.920 um (1.400), 53.2% at floorplan | r29 |
+| die area, nominal level's goal | at most 47,200 um2 (1.0's) | 49,439 um2, listed in `tb/pending` | r29 |
+| SLVT share | at most 32% | 24.0% at placement | r29 |
+| flops | -- | 13,666 (1.1: 11,060) | r29 |
+
 ### What changed from 1.1
 
 * STATUS bit 1 moved from the 1.1 ECO patch into `rtl/memc_regs.v`.
