@@ -134,9 +134,76 @@ stand at the north corners, the RGB macros, the block buffer and the
 vector store on the south edge, the logic in the centre, and the two
 pass-through fences at the west and east edges.
 
-4 Not run
+4 Run r29 after placement
+=========================
+
+Run r29 went on from that placement as the first full pass of the 2.0
+layout, a ``make signoff`` of commit 554abde in the build folder that held
+r29's placement. Its clock tree and global route are given below, at SS
+for setup and FF for hold, with 5% derates.
+
+=============================  ===============  ===============
+Figure                         clock tree       global route
+=============================  ===============  ===============
+stage time                     1,156 s          3,842 s
+WNS setup after repair         +8.6 ps          +15.0 ps
+TNS setup                      0                0
+WNS hold after repair          +5.0 ps          -3.7 ps (4)
+clock tree buffers, dummies    2,134, 1,151     --
+hold buffers                   772              --
+utilisation                    55.8%            --
+instances                      99,744 cells     106,143
+overflow                       --               0
+=============================  ===============  ===============
+
+Before its repairs the global route read -75.6 ps (TNS -1,326.9 ps, 70
+endpoints) and hold -13.6 ps, and no layer overflowed (M2 42.4%, M3
+38.0%, M4 41.7%, M5 17.7%, M6 34.9%, M7 4.2% of their derated tracks). The
+congestion map (``runs/r29_grt_congestion.png``) is densest in the search
+core east of the centre. The register skew, read from the tree on the
+router's wires, is given below.
+
+==========================  ========  ========
+Figure                      SS        FF
+==========================  ========  ========
+flop arrival, mean          488.5 ps  303.4 ps
+flop skew                   50.1 ps   39.1 ps
+clock gates' spread         139.2 ps  80.2 ps
+SRAM clock pins, mean       444.9 ps  276.4 ps
+==========================  ========  ========
+
+The flop skew is 6.0% of the period, against 62.3 ps (7.5%) routed in r26
+and about 50 ps aimed at, so the tree, its late-gate moves and its SRAM
+lead stay as in 1.0 for this pass. The pass-through band keeps no reserved
+tracks: M6 is 34.9% used and nothing overflows.
+
+The two port paths of section 13.4 of the specification are given below,
+from the same database on the router's estimate, each corner in its own
+session.
+
+============  ======================  ======================
+Port          setup at SS             hold at FF
+============  ======================  ======================
+fabric_in     +14.5 ps worst, median  -3.8 ps worst (4 bits),
+              +33.5, none failing     median +45.2
+pix_tready    +87.4 ps                +24.6 ps
+============  ======================  ======================
+
+Repairing hold against the 833 ps window, the flow chose a BUFx4 (19 ps at
+FF) where r26 had HB4xp67 cells. Every fabric_in bit now meets setup, and
+the four bits short of hold sit where the stage-1 clock arrives 38 ps after
+the mean at FF (late derate) and 76 ps before it at SS (early derate). The
+eco stage after the detailed route repairs hold with a margin of 3 ps and
+trades the two.
+
+The detailed route started at 14:13 at 12 threads. It and every stage
+after it, the views and both sign-offs had not finished when this record
+was written; the build folder keeps every database up to the global
+route, so a later ``make signoff`` of the same commit starts at the route.
+
+5 Not run
 =========
 
-Neither run was taken beyond placement here. Clock skew, hold after the
-tree, the port windows after hold repair, congestion, routing and
-sign-off of the 2.0 layout come with the first full pass (section 5).
+Neither run was taken beyond the global route here. Routing, the eco
+stage, fill, GDS, views, both sign-offs and the own checks on the final
+layout of 2.0 are not run yet.

@@ -71,7 +71,9 @@ session; its figures are those of the last stage it finished.
 Runs r28 and r29 are the 1.2 GHz grade (record ``runs/r28_trial833.rst``):
 r28 the RTL of release 1.1 and r29 the 2.0 RTL, each implemented at
 833.33 ps, with their timing at 833.33 ps. From r29 on, the table's timing
-is at 833.33 ps.
+is at 833.33 ps. r29 placed at -35.2 ps (TNS -279 ps) with the 2.0 RTL of
+caa8fba, and went on as the first full pass of the 2.0 layout, whose
+figures here are those of its global route.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -109,7 +111,7 @@ r26    4c5e5db         1.1 sign-off,    +3.1      0          +2.8 FF     0      
                        PASS
 r27    87b9300         global route     +3.9      0          +7.5        0         --         --
 r28    29a6258         detailed place   -160.9    -19,162    29.1 ideal  --        --         13,761
-r29    caa8fba         detailed place   -35.2     -279       31.4 ideal  --        --         14,133
+r29    554abde         global route     +15.0     0          -3.7 FF     0         --         --
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 
 Run r22

@@ -55,7 +55,7 @@ record() {
         fi
         figure="${figure:-no output} (exit $status)"
     fi
-    printf '%-20s %-4s  %s\n' "$name" "$verdict" "$figure" | tee -a "$summary"
+    printf '%-26s %-4s  %s\n' "$name" "$verdict" "$figure" | tee -a "$summary"
 }
 
 # ======================================================================
