@@ -916,9 +916,11 @@ are listed below with their fixes and what covers each.
        eight flops through three gates.
      - r26 timed at 833.33 ps (``runs/r28_trial833.rst``): fabric_in
        -36.2 ps, 128 of 528 bits, each with at least 30 ps of hold to
-       spare; pix_tready -20.6 ps. Placed trial of the 2.0 RTL in the same
-       record. Sign-off slack of both levels is open until the first full
-       pass.
+       spare; pix_tready -20.6 ps. r29, the 2.0 layout at global route
+       (same record, section 4): every fabric_in bit meets setup (worst
+       +14.5 ps) with hold -3.8 ps on 4 bits, pix_tready +87.4 ps.
+       Sign-off slack of both levels is open until the first full pass
+       ends.
    * - G2
      - The enable is the AND of the fill skid buffer's beat flag and the
        pixel skid buffer's room flag. Copies that register the port pins

@@ -55,12 +55,15 @@ The 2.0 RTL passes the locked bench at both periods, with coverage and
 mutants (`doc/verification.rst`, section 6). Implemented at 833.33 ps, it
 placed within the aim of 5% of the period (run r29,
 `runs/r28_trial833.rst`). The first full pass of both levels continues
-from that placement, and its figures are not in yet. The RTL is not
-frozen.
+from that placement: its global route ended at +15.0 ps of setup and
+-3.7 ps of hold at FF (four fabric_in bits) with no overflow, and its
+detailed route, views and sign-off are not in yet. The RTL is not frozen.
 
 | Target | Specification or aim | Measured | Run |
 |---|---|---|---|
 | core clock, placed at SS | 833.33 ps, within -42 ps | -35.2 ps, TNS -279 ps, 13 endpoints (1.1 RTL: -160.9 ps, 711) | r29, r28 |
+| core clock at global route, SS | 833.33 ps | +15.0 ps after repair, TNS 0; hold -3.7 ps at FF on 4 endpoints | r29 |
+| register skew at SS | about 50 ps | 50.1 ps at global route (39.1 ps at FF) | r29 |
 | core clock after routing, both levels | 833.33 and 941.18 ps, WNS >= 0 | not reached yet | -- |
 | cycles per block, sustained workload | at most 45 | 45 (79,927 cycles) | bench of caa8fba |
 | stall run | equal to the unstalled run | equal, at both periods | bench of caa8fba |
