@@ -917,3 +917,27 @@ die as the single pair does today.
 towards the delay of its deepest one, and its delay target did not change
 the netlist. ``memc_refine`` is therefore kept as a unit of its own inside
 ``memc_search``, which gains the lane stages about 60 ps at 833 ps.
+
+13.7 Outline and clock
+----------------------
+
+(2.0) The outline is sized again by the rule of section 11.1 from the 2.0
+netlist of caa8fba: 13,573 um2 of cells at their scan size and 11,691 um2
+of macros need a core of 46,785 um2 at 54%, which rounds to a core of
+258.768 x 183.600 um (53.2% at the floorplan) inside a die of 263.088 x
+187.920 um (49,439 um2). The floorplan, pin, power-grid and clock scripts
+find their objects by query, so every macro, fence and pin keeps its edge
+and order on the larger outline. On the 2.0 layout's global route (run
+r29) the flop skew is 50.1 ps at SS, 6.0% of the period, and no layer
+overflows, with M6 34.9% used. The clock tree and the pass-through band
+therefore stay as in 1.0 for the first full pass; the band keeps no
+reserved tracks.
+
+13.8 Build
+----------
+
+(2.0) ``make signoff`` from an empty build folder builds the one layout and
+signs it off as ``poteau_memc`` and then as ``poteau_memc_fast``, one after
+the other, because two sign-offs beside each other need more memory than
+the machine has. The own checks run once, beside the first. The aim for the
+whole run is about 5 h 30 min on a 15-core machine.
