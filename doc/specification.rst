@@ -777,7 +777,7 @@ memc_refine           patch reads and loads one cycle later;     22 to 38       
                       half-pel samples registered in each lane
                       (512 a lane), 4:2 compressor sums; merge
                       and choice compare side by side
-memc_render           step number and slot values registered     8+i to 22+i       +1,414
+memc_render           step number and slot values registered     8+i to 22+i       +1,424
                       ahead of the step decode; samples and
                       products registered after the read data,
                       so a beat is pushed at 22+i (was 20+i);
@@ -793,7 +793,9 @@ memc_vector_store     local copies of the slot positions and     0 to 6         
                       enable
 ====================  =========================================  ================  ======
 
-The flop counts are net, from the synthesised netlists of each change. In
+The flop counts are net, each from a netlist synthesised with that change
+alone. Together they make 2,602, against the 2,606 flops that the merged
+2.0 netlist has more than 1.1's. In
 memc_refine the samples add 2,048 flops (512 a lane) and the compressor
 tree saves 1,028 in stage 1 and 272 in stage 2. The lanes take their
 samples at cycles 31 and 32 and use the current block at 32 and 33. The
