@@ -72,6 +72,26 @@ detailed route, views and sign-off are not in yet. The RTL is not frozen.
 | SLVT share | at most 32% | 24.0% at placement | r29 |
 | flops | -- | 13,666 (1.1: 11,060) | r29 |
 
+### Open in 2.0
+
+* The first full pass, run r29, has reached its global route. Its detailed
+  route, eco stage, fill, GDS, views, both levels' sign-off and the own
+  checks on the final layout have not run to their end, so neither level
+  has a sign-off verdict yet.
+* The RTL is not frozen; the freeze follows that pass.
+* The outline's die area (49,439 um2) is over the nominal level's locked
+  goal of 47,200 um2, which is 1.0's (`tb/pending`).
+* fabric_in's window is narrow on the 2.0 layout: at global route every
+  bit meets setup (worst +14.5 ps) and four bits miss hold at FF by up to
+  3.8 ps, which the eco stage must repair without losing the setup.
+* Run time: in r29 global placement took 2,957 s, the clock tree 1,156 s
+  and the global route 3,842 s. A local `.ci/run` in a new clone took 57
+  minutes beside r29, against the 20-minute aim; global placement is most
+  of it.
+* At placement the luma read address (-35.2 ps, from the winner through
+  the patch-line adder) and one scan output wire (-26.4 ps) were the last
+  misses; both were repaired by the clock tree stage.
+
 ### What changed from 1.1
 
 * STATUS bit 1 moved from the 1.1 ECO patch into `rtl/memc_regs.v`.
