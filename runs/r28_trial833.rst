@@ -201,7 +201,44 @@ after it, the views and both sign-offs had not finished when this record
 was written; the build folder keeps every database up to the global
 route, so a later ``make signoff`` of the same commit starts at the route.
 
-5 Not run
+5 Run time
+==========
+
+The stage times of r28 and r29 are given below, at 4 threads, beside
+other runs of this machine.
+
+=========  ========  ========
+Stage      r28 (s)   r29 (s)
+=========  ========  ========
+synth      324       336
+gpl        2,412     2,957
+place      587       790
+cts        --        1,156
+grt        --        3,842
+=========  ========  ========
+
+Global placement was timed command by command on a copy of r27's
+database before it (``2_3_scan.odb`` of the 1.0 RTL, 4 threads). Of its
+2,631 s, the first timing-driven iteration took 1,873 s: 1,055 s in its
+design repair and 818 s in its rebuffering. The Nesterov steps took about
+100 s and the ten routability iterations 133 s. With the 22,365 scan
+enable and scan-in tie pins disconnected while the placer ran its
+repairs, and joined again before the database was written, the same
+design repair found and mended the same 873 slew violations with the
+same 2,028 buffers in 50 s in place of 1,055 s, and the stage took
+1,557 s. The scan nets are held at 0 in the functional SDC, so the repair
+spends its time on nets that carry no timing. Moving the timing-driven
+iteration to a later overflow took the stage to 1,276 s. The placement
+quality of these trials was not compared, so neither change is in the
+flow yet.
+
+The global route of r27's clock tree database was timed the same way,
+beside other runs: pin access 508 s, the first global route 1,218 s, the
+first design repair 697 s and the incremental route after it 903 s. r29's
+global route took 3,842 s in all, against 5,451 s (r22) and 8,472 s (r27,
+beside two sign-offs) for 1.0.
+
+6 Not run
 =========
 
 Neither run was taken beyond the global route here. Routing, the eco
