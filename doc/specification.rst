@@ -696,8 +696,8 @@ release 1.0. Its method, its patch and its sign-off configuration stay in
 its own commit (2c44b98), which builds and signs off both releases. For
 2.0 the functional change of 1.1 is part of the RTL, so the ECO stage, the
 1.1 patch, its netlist compare and its sign-off level are gone from the
-flow. The route of changed nets (``eco/eco_route_nets.tcl`` with its
-helper scripts) stays, because any later ECO on a routed 2.0 database
+flow. The route of changed nets (``eco/eco_route_nets.tcl`` and the steps
+that it runs) stays, because any later ECO on a routed 2.0 database
 needs it: it routes a given list of nets with every other wire held. It
 has not been run since release 1.1.
 
