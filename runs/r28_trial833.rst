@@ -226,17 +226,35 @@ enable and scan-in tie pins disconnected while the placer ran its
 repairs, and joined again before the database was written, the same
 design repair found and mended the same 873 slew violations with the
 same 2,028 buffers in 50 s in place of 1,055 s, and the stage took
-1,557 s. The scan nets are held at 0 in the functional SDC, so the repair
-spends its time on nets that carry no timing. Moving the timing-driven
-iteration to a later overflow took the stage to 1,276 s. The placement
-quality of these trials was not compared, so neither change is in the
-flow yet.
+1,557 s. The scan nets (11,305 and 11,061 pins) are held at 0 in the
+functional SDC, so the repair spends its time estimating and timing nets
+that carry no timing, and the scan enable leaves the stage unbuffered
+either way. At placement, on the placement estimate, that trial read
+-63.2 ps (TNS -859 ps, 22 endpoints) against -56.5 ps (-818 ps, 32) and the
+same wire length to 0.1%. Moving the first timing-driven iteration to 20%
+overflow saved 281 s more but lengthened the wire by 11% and doubled the
+TNS, so it is not wanted. The stage's result with the stock script was
+byte-identical to r23's and r27's, so their 1,613 s difference was the
+machine's load. The disconnected scan nets are not in the flow yet: their
+effect after the clock tree and the routes is not measured.
+
+In the clock tree stage, the setup repair spent 338 of its 407 s at one
+endpoint (-37.0 ps), inserting and removing the same buffers, as in r23
+and r27. From a saved database, the same repair with
+``-skip_buffer_removal`` took 34.5 s in place of 285.7 s and ended at the
+same slack (+5.2 ps, TNS 0). Hold and the later stages were not run on it.
 
 The global route of r27's clock tree database was timed the same way,
-beside other runs: pin access 508 s, the first global route 1,218 s, the
-first design repair 697 s and the incremental route after it 903 s. r29's
-global route took 3,842 s in all, against 5,451 s (r22) and 8,472 s (r27,
-beside two sign-offs) for 1.0.
+beside other runs: pin access 508 s, the first global route 1,218 s (11 s
+of routing and 17 overflow iterations), the first design repair 697 s and
+the incremental route after it 903 s. The same repair step started from
+the saved database in a new session took 205 s in place of 1,614 s, but
+its repairs differed (455 against 743 failing endpoints after the first
+setup repair), so it needs a detailed route and sign-off before it can
+be taken. r29's global route took 3,842 s in all, against 5,451 s (r22)
+and 8,472 s (r27, beside two sign-offs) for 1.0. In CI the flow to global
+placement is 84% of the run, and the jobs beside it end within 10
+minutes.
 
 6 Not run
 =========
