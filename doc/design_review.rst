@@ -919,8 +919,11 @@ are listed below with their fixes and what covers each.
        spare; pix_tready -20.6 ps. r29, the 2.0 layout at global route
        (same record, section 4): every fabric_in bit meets setup (worst
        +14.5 ps) with hold -3.8 ps on 4 bits, pix_tready +87.4 ps.
-       Sign-off slack of both levels is open until the first full pass
-       ends.
+       r30, the routed 2.0 layout at 833.33 ps
+       (``runs/r30_first_pass.rst``, section 4): fabric_in +8.8 ps setup
+       at SS and +3.1 ps hold at FF, pix_tready +131.1 and +16.2 ps, no
+       bit below zero; both levels' sign-off met setup and hold in every
+       mode and corner.
    * - G2
      - The enable is the AND of the fill skid buffer's beat flag and the
        pixel skid buffer's room flag. Copies that register the port pins
@@ -971,7 +974,10 @@ are listed below with their fixes and what covers each.
      - Aim about 5 h 30 min for the 2.0 run alone; the levels are signed
        off one after the other. Releases 1.0 and 1.1 are rebuilt from
        their own commits.
-     - Stage times in the records of the 2.0 runs.
+     - Stage times in the records of the 2.0 runs: r29 and r30's stages
+       add up to 4 h 50 min, with r31's flow changes 3 h 42 min
+       (``runs/r30_first_pass.rst``, section 7); no run from an empty
+       folder in one go yet.
    * - G7
      - The core reset minimum is 16 cycles, 12 of them for the register
        port's acknowledge on cfg_clk. At 833 ps 12 cycles are 10.0 ns.

@@ -800,9 +800,9 @@ memc_refine the samples add 2,048 flops (512 a lane) and the compressor
 tree saves 1,028 in stage 1 and 272 in stage 2. The lanes take their
 samples at cycles 31 and 32 and use the current block at 32 and 33. The
 sums are a tree of 4:2 compressors over the folded differences
-({carry, low} = a + ~s, |a - s| = (low ^ ~carry) + carry). The carries of
+({carry, low} = a + ~s, ``|a - s|`` = (low ^ ~carry) + carry). The carries of
 pixels 0 to 62 go into the tree's free low bits and the final adder's
-carry-in, and pixel 63 forms its whole |a - s|, so no lane stage holds more
+carry-in, and pixel 63 forms its whole ``|a - s|``, so no lane stage holds more
 than 12 XOR levels. An unscored neighbour carries a set top bit in its
 15-bit compare key, so it loses every compare without a separate test.
 
@@ -933,7 +933,13 @@ and order on the larger outline. On the 2.0 layout's global route (run
 r29) the flop skew is 50.1 ps at SS, 6.0% of the period, and no layer
 overflows, with M6 34.9% used. The clock tree and the pass-through band
 therefore stay as in 1.0 for the first full pass; the band keeps no
-reserved tracks.
+reserved tracks. On the routed layout of that pass (run r30) the register
+skew is 57.0 ps at SS (6.8% of the period) and 34.7 ps at FF, the port
+skew 34.3 ps against the limit of 41.7 ps, every fabric_in and fabric_out
+bit meets setup and hold, and the route converged in five passes. The
+clock tree misses the clock-slew limit at TT on 20 register pins below
+the clock gates of the RGB write-port registers (section 13.2), whose
+leaves span the render macros' width; that is the tree's open item.
 
 13.8 Build
 ----------
@@ -942,4 +948,21 @@ reserved tracks.
 signs it off as ``poteau_memc`` and then as ``poteau_memc_fast``, one after
 the other, because two sign-offs beside each other need more memory than
 the machine has. The own checks run once, beside the first. The aim for the
-whole run is about 5 h 30 min on a 15-core machine.
+whole run is about 5 h 30 min on a 15-core machine. The stages of runs
+r29 and r30 add up to 4 h 50 min; with the run-time changes of run r31
+(the placer's repairs without the scan pins, the tree's setup repair
+without buffer removal, the global route's repairs in a session of their
+own) their sum is 3 h 42 min. Neither is a measured run from an empty
+folder.
+
+13.9 RTL freeze
+---------------
+
+(2.0) The RTL of release 2.0 is frozen at the ``rtl/`` of commit caa8fba,
+which the first full pass (runs r29 and r30) implemented and both levels
+signed off, with SIGNOFF FAIL on the clock slew of 20 register pins as
+their only failed check. The outline frozen with it is the die of
+263.088 x 187.920 um (49,439 um2), a core of 258.768 x 183.600 um at 53.2%
+starting utilisation (section 13.7). A later RTL change needs a reason
+from a timing or layout report, a review finding or a failing test, and
+is recorded in the run table.

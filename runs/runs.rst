@@ -73,7 +73,13 @@ r28 the RTL of release 1.1 and r29 the 2.0 RTL, each implemented at
 833.33 ps, with their timing at 833.33 ps. From r29 on, the table's timing
 is at 833.33 ps. r29 placed at -35.2 ps (TNS -279 ps) with the 2.0 RTL of
 caa8fba, and went on as the first full pass of the 2.0 layout, whose
-figures here are those of its global route.
+figures here are those of its global route. Run r30 (record
+``runs/r30_first_pass.rst``) is that pass from r29's global route on, at
+bd07dc4, whose flow inputs equal r29's; its figures are the fast level's
+sign-off (SIGNOFF FAIL on the clock slew at TT of 20 register pins), with
+the area at sign-off. Run r31 is the flow of 0b4f392, with its run-time
+changes, from r29's scan database; its figures are those of its global
+route.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -112,6 +118,8 @@ r26    4c5e5db         1.1 sign-off,    +3.1      0          +2.8 FF     0      
 r27    87b9300         global route     +3.9      0          +7.5        0         --         --
 r28    29a6258         detailed place   -160.9    -19,162    29.1 ideal  --        --         13,761
 r29    554abde         global route     +15.0     0          -3.7 FF     0         --         --
+r30    bd07dc4 (r29)   sign-off, FAIL   +4.5      0          +3.0 FF     0         0 + 0      14,788
+r31    0b4f392         global route     +15.1     0          +1.2 FF     0         --         --
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 
 Run r22

@@ -7,7 +7,8 @@ again half a frame later for the 120 Hz panel. It is a flat ASAP7 hard
 macro with nine SRAM macros. The signed-off release is 1.1 (commit
 2c44b98), 257.04 x 183.60 um at 1.0625 GHz at the slow corner. Release 2.0,
 a 1.2 GHz speed grade of the same block that is signed off at both
-frequencies, is in development at the head and is not signed off.
+frequencies, is in development at the head and is not signed off: its RTL
+is frozen and its first full pass has run (see below).
 
 ![routed layout of run r21](runs/r21_layout_small.png)
 
@@ -17,7 +18,7 @@ frequencies, is in development at the head and is not signed off.
 |---|---|---|---|
 | 1.0 | c718b35 | the block as first handed off | signed off by r21, r22 and r26 |
 | 1.1 | 2c44b98 | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | signed off by r26 (run commit 4c5e5db) |
-| 2.0 | head | the 1.2 GHz grade: STATUS bit 1 in the RTL, pipeline for 833.33 ps, one layout signed off at 1.2 GHz and 1.0625 GHz | in development, not signed off |
+| 2.0 | head | the 1.2 GHz grade: STATUS bit 1 in the RTL, pipeline for 833.33 ps, one layout signed off at 1.2 GHz and 1.0625 GHz | in development, not signed off; RTL frozen; first full pass r29/r30 |
 
 The repository carries no tags, so each release is named by its commit.
 Releases 1.0 and 1.1 are rebuilt from their own commits, each in a new
@@ -51,46 +52,53 @@ items stand in `tb/pending`.
 
 ### State of 2.0
 
-The 2.0 RTL passes the locked bench at both periods, with coverage and
-mutants (`doc/verification.rst`, section 6). Implemented at 833.33 ps, it
-placed within the aim of 5% of the period (run r29,
-`runs/r28_trial833.rst`). The first full pass of both levels continues
-from that placement: its global route ended at +15.0 ps of setup and
--3.7 ps of hold at FF (four fabric_in bits) with no overflow, and its
-detailed route, views and sign-off are not in yet. The RTL is not frozen.
+The RTL of 2.0 is frozen at the `rtl/` of commit caa8fba (specification,
+section 13.9). It passes the locked bench at both periods, with coverage
+and mutants (`doc/verification.rst`, section 6). The first full pass,
+runs r29 and r30 (`runs/r28_trial833.rst`, `runs/r30_first_pass.rst`),
+built the layout to GDS and views and ran `signoff run` in full on both
+levels: each ended in SIGNOFF FAIL on one check, the clock slew at TT of
+20 register pins, which now stands in `tb/pending` with the die-area goal.
+Timing is met at both grades in every mode and corner.
+
+![routed layout of run r30](runs/r30_layout_small.png)
 
 | Target | Specification or aim | Measured | Run |
 |---|---|---|---|
-| core clock, placed at SS | 833.33 ps, within -42 ps | -35.2 ps, TNS -279 ps, 13 endpoints (1.1 RTL: -160.9 ps, 711) | r29, r28 |
-| core clock at global route, SS | 833.33 ps | +15.0 ps after repair, TNS 0; hold -3.7 ps at FF on 4 endpoints | r29 |
-| register skew at SS | about 50 ps | 50.1 ps at global route (39.1 ps at FF) | r29 |
-| core clock after routing, both levels | 833.33 and 941.18 ps, WNS >= 0 | not reached yet | -- |
-| cycles per block, sustained workload | at most 45 | 45 (79,927 cycles) | bench of caa8fba |
-| stall run | equal to the unstalled run | equal, at both periods | bench of caa8fba |
+| core clock after routing, SS, 1.2 GHz | 833.33 ps, WNS >= 0 | +4.5 ps (TT +122.6, FF +181.2 ps), TNS 0 in every mode and corner, after 3 threshold swaps | r30 |
+| core clock after routing, SS, 1.0625 GHz | 941.18 ps, WNS >= 0 | +57.3 ps (TT +171.1, FF +229.7 ps), TNS 0 | r30 |
+| hold at FF, both levels | WNS >= 0 | +3.0 ps (SS +17.9, TT +9.3 ps) after 23 cells one threshold slower | r30 |
+| fabric_in window, 1.2 GHz | setup at SS and hold at FF >= 0 | +8.8 ps setup, +3.1 ps hold on the worst of 528 bits | r30 |
+| pix_tready, 1.2 GHz | setup at SS and hold at FF >= 0 | +131.1 ps setup, +16.2 ps hold | r30 |
+| clock slew at TT | at most 60 ps | 64.4 ps on 20 of 13,666 register pins, listed in `tb/pending` | r30 |
+| register skew | about 50 ps at SS | 57.0 ps at SS, 34.7 ps at FF; mean insertion 427.5 / 260.8 ps | r30 |
+| port skew at SS | at most 41.7 ps | 34.3 ps | r30 |
+| router, DRC, LVS | 0 | 0 violations, 0 shorts, 0 opens, 0 DRC faults (103 of 513 windows) | r30 |
+| IR drop, VDD / VSS | at most 3% | 0.61% / 0.56% at 1.2 GHz, 0.54% / 0.49% at 1.0625 GHz | r30 |
+| power, workload at TT | -- | 105.71 mW at 1.2 GHz, 93.77 mW at 1.0625 GHz | r30 |
+| cycles per block, sustained workload | at most 45 | 45 at both periods | r30 |
 | outline | 1.4 wide as tall, 54% | 263.088 x 187.920 um (1.400), 53.2% at floorplan | r29 |
 | die area, nominal level's goal | at most 47,200 um2 (1.0's) | 49,439 um2, listed in `tb/pending` | r29 |
-| SLVT share | at most 32% | 24.0% at placement | r29 |
+| utilisation, SLVT share | SLVT at most 32% | 56.1%, 23.7% at the final layout; 100,483 placed cells | r30 |
 | flops | -- | 13,666 (1.1: 11,060) | r29 |
 
 ### Open in 2.0
 
-* The first full pass, run r29, has reached its global route. Its detailed
-  route, eco stage, fill, GDS, views, both levels' sign-off and the own
-  checks on the final layout have not run to their end, so neither level
-  has a sign-off verdict yet.
-* The RTL is not frozen; the freeze follows that pass.
+* Clock slew at TT: 20 register clock pins on the leaves of the
+  `u_render.u_entry_one` and `u_entry_zero` clock gates read 64.4 ps
+  against 60 ps. Those leaves span 60 to 67 um beside the render macros.
+  No flow stage bounds a leaf's span or repairs clock slew yet
+  (`tb/pending`, both levels).
 * The outline's die area (49,439 um2) is over the nominal level's locked
-  goal of 47,200 um2, which is 1.0's (`tb/pending`).
-* fabric_in's window is narrow on the 2.0 layout: at global route every
-  bit meets setup (worst +14.5 ps) and four bits miss hold at FF by up to
-  3.8 ps, which the eco stage must repair without losing the setup.
-* Run time: in r29 global placement took 2,957 s, the clock tree 1,156 s
-  and the global route 3,842 s. A local `.ci/run` in a new clone took 57
-  minutes beside r29, against the 20-minute aim; global placement is most
-  of it.
-* At placement the luma read address (-35.2 ps, from the winner through
-  the patch-line adder) and one scan output wire (-26.4 ps) were the last
-  misses; both were repaired by the clock tree stage.
+  goal of 47,200 um2, which is 1.0's (`tb/pending`). The fast level has no
+  die-area goal yet.
+* Sign-off's RTL comparison rests on 20,000 random cycles for 2 of its
+  43,278 compare points (`doc/verification.rst`, section 7).
+* Run time: the stages of r29 and r30 add up to 4 h 50 min from an empty
+  build folder, within the 5 h 30 min aim, but no `make signoff` of 2.0
+  has run from an empty folder in one go yet.
+* Margins: the fast grade closes at +4.5 ps of setup and +3.0 ps of hold,
+  the nominal grade at +57.3 ps and +3.0 ps.
 
 ### What changed from 1.1
 
@@ -361,6 +369,7 @@ Other targets are listed below.
 | `scripts/report_utilisation.sh DB`, `scripts/check_floorplan.sh DB` | utilisation and SLVT share, floorplan and scan targets |
 | `python3 scripts/fit_layer_rc.py --def DEF --spef SPEF --run RUN --out FILE` | capacitance and resistance per um of each routing layer and resistance of each via, fitted to a routed layout's extraction, written as `set_layer_rc` commands |
 | `python3 scripts/report_band.py --def DEF [--sta STA.tsv] [--run RUN] [--out FILE]` | the pass-through band on a routed DEF: routed length per layer of the 528 stage-to-stage paths and its share inside the band, track length and use in the band on M2, M4 and M6 by those nets and by all others, and with a sign-off run's `timing/func/SS/sta.tsv` the setup and hold slack of the stage 2 data pins; fails on a DEF without routed wires |
+| `PORTS_DB=DB PORTS_SPEF=SPEF PORTS_SDC=SDC PORTS_CORNER=slow\|fast FLOW_DIR=DIR NUM_CORES=1 openroad -exit scripts/report_port_slacks.tcl` | worst setup (slow) or hold (fast) slack of every port bus of a routed database, with the bits below zero, timed and without a path; a report for the run records, not a check |
 | `scripts/check_fences_selftest.sh DB` | the place stage's fence check on a placed database, then on three faults planted in it (a register out of its fence, a fence without its group, a group short of members), each of which it must catch |
 
 A stage is rebuilt when the content of its inputs changes, and `make
@@ -383,10 +392,12 @@ eco stage must route again, the whole-block route adds about 2 h.
 
 ## Status
 
-The RTL of release 2.0 is not frozen. Its pipeline was written into the
+The RTL of release 2.0 is frozen: it is the `rtl/` of commit caa8fba,
+which the first full pass (runs r29 and r30) built and signed off on both
+levels (specification, section 13.9). Its pipeline was written into the
 specification (section 13) and reviewed before the RTL changed, and the
-locked bench passes at both periods. Until the freeze, an RTL change needs
-a reason from a timing or layout report, a review finding or a failing
-test, and is recorded in the run table. The RTL of release 1.0 is that of
-commit c718b35, and release 1.1 changes it only through its ECO patch at
-2c44b98.
+locked bench passes at both periods. From the freeze on, an RTL change
+needs a reason from a timing or layout report, a review finding or a
+failing test, and is recorded in the run table. The RTL of release 1.0 is
+that of commit c718b35, and release 1.1 changes it only through its ECO
+patch at 2c44b98.
