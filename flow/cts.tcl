@@ -135,8 +135,14 @@ set_propagated_clock [all_clocks]
 # paths from one flop to the next get their hold buffers too.
 unset_case_analysis [get_ports {scan_en scan_in*}]
 
+# Without buffer removal: on r27's placement (1.1) the repair spent 338
+# of its 407 s removing and inserting the same buffers at one endpoint
+# (u_refine lane 2, stage 1), and from a checkpoint it reached the same
+# slack (+5.2 ps) with -skip_buffer_removal in 35 s against 286 s (run
+# record r28, section 5). On the 2.0 placement of run r31 the stage took
+# 882 s against r29's 1,156 s, at +8.2 ps of setup against +8.6 ps.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 
 detailed_placement
 optimize_mirroring

@@ -98,10 +98,14 @@ start xcheck "four-state reset simulation" env XCHECK_WORK=$out/xcheck scripts/x
 # ======================================================================
 
 # The flow's own stages stop on a macro that breaks the floorplan's
-# channels and on scan flops left unswapped.
-step "flow to global placement"
+# channels and on scan flops left unswapped. The checks below read the
+# floorplan, pins, fences and taps of the placed database, so CI places
+# without the timing-driven runs (GPL_MODE = quick): 129 s at 2 threads
+# on the 2.0 netlist, against 2,957 s for the full stage at 4 threads in
+# run r29.
+step "flow to global placement (quick placement)"
 flow_status=0
-timed make gpl || flow_status=$?
+GPL_MODE=quick timed make gpl || flow_status=$?
 
 if [ "$flow_status" -ne 0 ] || [ ! -s "$placed" ]; then
     echo "ci: the flow failed or left no placed database at $placed" >&2

@@ -33,6 +33,11 @@ ROUTE_CORES = os.environ.get("ROUTE_CORES", "12")
 ROUTE_END_ITER = os.environ.get("ROUTE_END_ITER", "15")
 # Late clock gates moved to earlier tree nets after global routing (1) or not (0)
 GRT_MOVE_GATES = os.environ.get("GRT_MOVE_GATES", "1")
+# GPL_MODE = quick (CI only) places without the timing-driven and
+# routability-driven runs; the pins are placed as in the full stage.
+GPL_MODE = os.environ.get("GPL_MODE", "full")
+if GPL_MODE not in ("full", "quick"):
+    sys.exit(f"flow: GPL_MODE must be full or quick, not {GPL_MODE!r}")
 REFINE_LANES = os.environ.get("REFINE_LANES", "")
 
 # The platform list is replaced on make's command line, because the
@@ -172,6 +177,7 @@ STAGES = {
     "gpl": {
         "inputs": lambda: [RESULTS / "2_3_scan.odb", sdc_file(), "flow/global_place.tcl", "flow/pass_stages.tcl",
                            "flow/pins.tcl", "flow/platform.tcl"],
+        "settings": lambda: [NUM_CORES] + ([GPL_MODE] if GPL_MODE != "full" else []),
         "outputs": ["3_1_gpl.odb"],
         "commands": lambda: [openroad("global_place.tcl")],
     },
@@ -208,13 +214,15 @@ STAGES = {
         ],
     },
     "grt": {
-        "inputs": lambda: [RESULTS / "4_cts.odb", sdc_file(), "flow/global_route.tcl", "flow/platform.tcl",
-                           "flow/corners.tcl", "flow/clock_taps.tcl",
+        "inputs": lambda: [RESULTS / "4_cts.odb", sdc_file(), "flow/global_route.tcl", "flow/grt_repair.tcl",
+                           "flow/grt_common.tcl", "flow/platform.tcl", "flow/corners.tcl", "flow/clock_taps.tcl",
                            "scripts/congestion_image.py", "scripts/report_clock_skew.tcl"],
         "settings": lambda: [NUM_CORES, GRT_MOVE_GATES],
         "outputs": ["5_grt.odb"],
         "commands": lambda: [
+            # Routing, then the repairs in a session of their own (grt_repair.tcl)
             openroad("global_route.tcl"),
+            openroad("grt_repair.tcl"),
             [sys.executable, str(ROOT / "scripts" / "congestion_image.py"), str(RESULTS / "5_grt.guide"),
              str(REPORTS / "5_grt_congestion.png")],
             *skew_commands(RESULTS / "5_grt.odb", "global_routing"),
@@ -298,7 +306,8 @@ def run(stage, force):
     environment = dict(os.environ,
                        FLOW_HOME=str(FLOW_HOME), FLOW_DIR=str(RESULTS), REPORTS_DIR=str(REPORTS),
                        FLOW_SDC=sdc_file(), NUM_CORES=NUM_CORES, ROUTE_CORES=ROUTE_CORES,
-                       ROUTE_END_ITER=ROUTE_END_ITER, GRT_MOVE_GATES=GRT_MOVE_GATES, REFINE_LANES=REFINE_LANES,
+                       ROUTE_END_ITER=ROUTE_END_ITER, GRT_MOVE_GATES=GRT_MOVE_GATES, GPL_MODE=GPL_MODE,
+                       REFINE_LANES=REFINE_LANES,
                        FLOW_LIBS=" ".join(SLOW_LIBS + MACRO_LIBS), TMPDIR="/tmp")
     log_path = LOGS / f"{stage}.log"
     start = time.time()
