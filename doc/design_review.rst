@@ -975,7 +975,7 @@ are listed below with their fixes and what covers each.
        off one after the other. Releases 1.0 and 1.1 are rebuilt from
        their own commits.
      - Stage times in the records of the 2.0 runs: r29 and r30's stages
-       add up to 4 h 50 min, with r31's flow changes 3 h 42 min
+       add up to 4 h 50 min, with r31's flow changes 3 h 49 min
        (``runs/r30_first_pass.rst``, section 7); no run from an empty
        folder in one go yet.
    * - G7

@@ -952,7 +952,7 @@ whole run is about 5 h 30 min on a 15-core machine. The stages of runs
 r29 and r30 add up to 4 h 50 min; with the run-time changes of run r31
 (the placer's repairs without the scan pins, the tree's setup repair
 without buffer removal, the global route's repairs in a session of their
-own) their sum is 3 h 42 min. Neither is a measured run from an empty
+own) their sum is 3 h 49 min. Neither is a measured run from an empty
 folder.
 
 13.9 RTL freeze

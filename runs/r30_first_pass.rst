@@ -17,7 +17,8 @@ content stamp). It ran the detailed route, the eco stage, fill, GDS and
 views, then ``signoff run`` in full on ``poteau_memc`` (941.18 ps) beside
 the own checks, then on ``poteau_memc_fast`` (833.33 ps). Threads were the
 pinned counts (``NUM_CORES`` 4, ``ROUTE_CORES`` 12). Beside it ran run
-r31 (section 8) at 4 threads, from its placement to its global route.
+r31 (section 8) at 4 threads, from its global placement to its global
+route; r31 then went on to its own sign-off after r30 had ended.
 
 The 2.0 RTL is that of caa8fba; ``rtl/`` has not changed since.
 
@@ -213,21 +214,21 @@ stitch             26           12
 place              790          483
 cts                1,156        882
 grt                3,842        2,197
-route              4,651        see section 8
-eco                464
-finish             29
-gds                16
-views              355
-sign-off, nominal  1,434
+route              4,651        4,631
+eco                464          453
+finish             29           26
+gds                16           21
+views              355          347
+sign-off, nominal  1,434        1,594
 and own checks
-sign-off, fast     1,264
-total              17,373       --
+sign-off, fast     1,264        1,562
+total              17,373       13,725
 =================  ===========  ============
 
 From an empty build folder, r29 and r30's stages add up to 17,373 s
-(4 h 50 min). With r31's times for gpl to grt, the same sum is 13,304 s
-(3 h 42 min); that figure is a sum of stages run in different sessions,
-not a measured run.
+(4 h 50 min), and r31's, with r29's synthesis to scan stages, to 13,725 s
+(3 h 49 min). Both are sums of stages run at different times beside other
+work, not one measured run from an empty folder.
 
 8 Run r31: the flow with its run-time changes
 =============================================
@@ -261,9 +262,50 @@ instances                        106,143         106,025
 The placement reads 13.5 ps worse, and the clock tree's repair takes
 that back: after the tree the two runs are within 0.4 ps. The repair
 session read back the routing session's figures exactly (-63.7 ps setup,
--15.8 ps hold, 146 slew pins, 105,337 instances, in both). The detailed
-route and sign-off of r31 are started from its ``5_grt.odb``; their
-results are not in this record.
+-15.8 ps hold, 146 slew pins, 105,337 instances, in both).
+
+r31 then went on from its ``5_grt.odb`` through the same stages as r30
+(``scripts/flow_stage.py`` route to views, then
+``scripts/signoff_all.sh``), in the worktree of 0b4f392 with r30's
+``tb/pending``. Its signoff runs judge no lock, because that worktree has
+no lock folder beside it; ``signoff lock`` passes in the project's own
+checkout.
+
+===============================  ==========================  ==========================
+Figure                           r30                         r31
+===============================  ==========================  ==========================
+route passes, violations after   5: 34,605 / 4,389 / 3,103   8: 36,874 / 5,933 / 4,123
+                                 / 113 / 0                   / 180 / 3 / 1 / 1 / 0
+route stage, peak memory         4,651 s, 39.7 GB            4,631 s, 38.7 GB
+eco stage: setup at SS           -5.4 to +4.5 ps, 3 swaps    -4.4 to +3.9 ps, 5 swaps
+eco stage: hold at FF            -3.0 to +3.1 ps, 23 swaps   -1.0 to +3.1 ps, 4 swaps
+sign-off, 941.18 ps              FAIL (clocks), goals open   OPEN (clocks, goals)
+sign-off, 833.33 ps              FAIL (clocks)               OPEN (clocks)
+setup, func, SS, 833.33 ps       +4.5 ps (refine lane 3)     +3.9 ps (refine lane 3)
+setup, func, SS, 941.18 ps       +57.3 ps                    +72.3 ps (fabric_in[109])
+setup, func, TT / FF, 833.33 ps  +122.6 / +181.2 ps          +134.2 / +192.1 ps
+hold, func, SS / TT / FF         +17.9 / +9.3 / +3.0 ps      +16.1 / +9.2 / +3.2 ps
+                                                             (fabric_in[159] at FF)
+TNS, every mode and corner       0                           0
+clock slew at TT                 64.4 ps, 20 pins            69.3 ps, 16 pins
+                                                             (worst u_vector_store.vec_tvalid)
+register skew SS / FF            57.0 / 34.7 ps              60.4 / 33.6 ps
+mean insertion SS / FF           427.5 / 260.8 ps            421.5 / 256.4 ps
+port skew at SS                  34.3 ps                     37.2 ps
+router, DRC, LVS                 0, 0, 0 shorts and opens    0, 0, 0 shorts and opens
+IR drop VDD / VSS, 833.33 ps     0.61% / 0.56%               0.57% / 0.59%
+power at TT, 833.33 / 941.18 ps  105.71 / 93.77 mW           105.52 / 93.60 mW
+placed cells, utilisation, SLVT  100,483, 56.1%, 23.7%       100,365, 56.0%, 23.7%
+own checks                       all passed                  all passed
+views, sign-off (s)              355, 1,434, 1,264           347, 1,594, 1,562
+===============================  ==========================  ==========================
+
+Both levels' clock-slew miss is covered by the ``tb/pending`` rows, so
+r31's verdicts are SIGNOFF OPEN; r30's were FAIL because its sign-off ran
+before those rows were written. r31's sign-offs ran beside the CI run
+below, which is why they took longer. Its stages from synthesis to the
+sign-off of both levels add up to 13,725 s (3 h 49 min), with r29's
+synthesis to scan stages.
 
 The scan-pin join counts every SE and SI pin that is on no net before and
 after; given a list with one pin left off, it stopped with "1 SE or SI
@@ -273,4 +315,9 @@ with "scan flop or gate no_such_flop went away during placement".
 CI's quick placement (``GPL_MODE=quick``, without the timing-driven and
 routability-driven runs) took 129 s at 2 threads on the same netlist,
 and ``scripts/check_floorplan.sh`` and ``scripts/check_fences_selftest.sh``
-passed on its database. CI with it was not run in this record.
+passed on its database. A local ``.ci/run`` of commit 5b9b744 (r31's
+flow merged into the head), in a new clone with an empty HOME, passed
+every step in 10 min 55 s beside r31's views and sign-off: the flow to
+the quick placement took 421 s, the two early sign-offs 130 and 103 s,
+and the nominal level's lock, design, bench, coverage and mutants 343 s
+beside the flow. In release 1.1 it took 43.4 to 57 minutes.

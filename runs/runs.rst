@@ -78,8 +78,9 @@ figures here are those of its global route. Run r30 (record
 bd07dc4, whose flow inputs equal r29's; its figures are the fast level's
 sign-off (SIGNOFF FAIL on the clock slew at TT of 20 register pins), with
 the area at sign-off. Run r31 is the flow of 0b4f392, with its run-time
-changes, from r29's scan database; its figures are those of its global
-route.
+changes, from r29's scan database to the sign-off of both levels (SIGNOFF
+OPEN, the clock slew and the die area pending); its figures are the fast
+level's.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -119,7 +120,7 @@ r27    87b9300         global route     +3.9      0          +7.5        0      
 r28    29a6258         detailed place   -160.9    -19,162    29.1 ideal  --        --         13,761
 r29    554abde         global route     +15.0     0          -3.7 FF     0         --         --
 r30    bd07dc4 (r29)   sign-off, FAIL   +4.5      0          +3.0 FF     0         0 + 0      14,788
-r31    0b4f392         global route     +15.1     0          +1.2 FF     0         --         --
+r31    0b4f392         sign-off, OPEN   +3.9      0          +3.2 FF     0         0 + 0      14,765
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 
 Run r22

@@ -59,7 +59,12 @@ runs r29 and r30 (`runs/r28_trial833.rst`, `runs/r30_first_pass.rst`),
 built the layout to GDS and views and ran `signoff run` in full on both
 levels: each ended in SIGNOFF FAIL on one check, the clock slew at TT of
 20 register pins, which now stands in `tb/pending` with the die-area goal.
-Timing is met at both grades in every mode and corner.
+Timing is met at both grades in every mode and corner. Run r31 built the
+same RTL again with the head's flow (the run-time changes of this
+release) and ended in SIGNOFF OPEN on both levels, its only misses the
+clock slew (69.3 ps on 16 pins) and the die area, both in `tb/pending`;
+its figures are beside r30's in `runs/r30_first_pass.rst`, section 8. The
+table gives r30's.
 
 ![routed layout of run r30](runs/r30_layout_small.png)
 
@@ -81,6 +86,7 @@ Timing is met at both grades in every mode and corner.
 | die area, nominal level's goal | at most 47,200 um2 (1.0's) | 49,439 um2, listed in `tb/pending` | r29 |
 | utilisation, SLVT share | SLVT at most 32% | 56.1%, 23.7% at the final layout; 100,483 placed cells | r30 |
 | flops | -- | 13,666 (1.1: 11,060) | r29 |
+| CI | about 20 minutes | 10 min 55 s, a local `.ci/run` in a new clone with an empty HOME, beside a sign-off run | CI, 5b9b744 |
 
 ### Open in 2.0
 
@@ -95,8 +101,9 @@ Timing is met at both grades in every mode and corner.
 * Sign-off's RTL comparison rests on 20,000 random cycles for 2 of its
   43,278 compare points (`doc/verification.rst`, section 7).
 * Run time: the stages of r29 and r30 add up to 4 h 50 min from an empty
-  build folder, within the 5 h 30 min aim, but no `make signoff` of 2.0
-  has run from an empty folder in one go yet.
+  build folder, and 3 h 49 min with r31's faster flow, within the 5 h 30
+  min aim, but no `make signoff` of 2.0 has run from an empty folder in one
+  go yet.
 * Margins: the fast grade closes at +4.5 ps of setup and +3.0 ps of hold,
   the nominal grade at +57.3 ps and +3.0 ps.
 
@@ -340,12 +347,16 @@ It checks the reference model, runs `signoff run signoff/poteau_memc.toml
 signoff/poteau_memc_fast.toml --only lock,design,bench`, repeats the bench
 with the RTL's assertions on at both periods (the sign-off bench builds
 without them), runs the four-state reset simulation, takes the flow through
-global placement, runs `signoff run --early` of both levels on the placed
-database and holds it to the floorplan and scan targets. The checks that
-read only the RTL run beside the flow, and the checks of the placed
-database after it. Global placement dominates its time: in release 1.1 a
-local run of `.ci/run` took 43.4 to 57 minutes, of which the flow to global
-placement took 42 to 55.
+a quick global placement, runs `signoff run --early` of both levels on the
+placed database and holds it to the floorplan, scan and fence targets. The
+quick placement (`GPL_MODE=quick`) leaves out the placer's timing-driven and
+routability-driven runs; the floorplan, pins, fences and taps that these
+checks read are placed as in the full stage. The checks that read only
+the RTL run beside the flow, and the checks of the placed database after
+it. A local run of `.ci/run` in a new clone with an empty HOME took 10 min
+55 s at commit 5b9b744, beside a sign-off run; the flow to the quick
+placement took 421 s of it. In release 1.1, with the full placement, it
+took 43.4 to 57 minutes.
 
 The release command, which rebuilds every result from committed files:
 
@@ -382,13 +393,19 @@ Detailed routing and the eco route each need about 30 to 40 GB of memory,
 so nothing large should run beside them on a 48 GB machine. The 1.1 ECO's
 route holds one database and peaked at 6.0 GB (r26).
 
-On the current flow the stages took, in run r21 (`make signoff` from an
-empty build folder): synthesis 3.4 min, global placement 24.5 min,
-detailed placement 4.9 min, clock tree 15.1 min, global route 72.3 min,
-detailed route 1 h 51 min (3 h 52 min to its end), the eco stage 6.9 min
-(threshold swaps, route kept), finish and GDS 0.7 min, views 5.7 min,
-sign-off 18 min and the own checks 16.6 min, 4 h 40 min in all. When the
-eco stage must route again, the whole-block route adds about 2 h.
+On the 2.0 layout the stages took, in runs r29 and r30: synthesis 5.6
+min, global placement 49.3 min, detailed placement 13.2 min, clock tree
+19.3 min, global route 64.0 min, detailed route 77.5 min, the eco stage
+7.7 min (threshold swaps, route kept), finish and GDS 0.8 min, views 5.9
+min, the nominal level's sign-off beside the own checks 23.9 min and the
+fast level's 21.1 min, 4 h 50 min in all. The flow's run-time changes
+of run r31 (the scan pins off the placer's repairs, the tree's setup
+repair without buffer removal, the global route's repairs in a session of
+their own) brought global placement to 18.8 min, detailed placement to
+8.1 min, the clock tree to 14.7 min and the global route to 36.6 min;
+run r31, which ran every stage of the layout with them, adds up to 3 h 49
+min (`runs/r30_first_pass.rst`, sections 7 and 8). When the eco stage must route again, the whole-block route adds
+about 1 h 20 min.
 
 ## Status
 
