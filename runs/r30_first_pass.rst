@@ -98,6 +98,11 @@ port skew at SS              34.3 ps (limit 41.7)        the same
 die area                     49,439 um2 (goal 47,200,    49,439 um2 (no goal)
                              open)
 placed cells                 100,483                     100,483
+utilisation, start to end    53.2% at the floorplan,     the same
+                             54.4% placed (r29), 56.1%
+                             final
+SLVT share                   24.0% placed (r29), 23.7%   the same
+                             final
 ===========================  ==========================  ==========================
 
 TNS is 0 because no endpoint has negative slack in any mode or corner;
