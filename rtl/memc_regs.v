@@ -56,10 +56,16 @@ module memc_regs (
 
     wire [31:0] core_rdata;
 
-    // a new request waits for the acknowledge of the last one to fall,
-    // which also covers an access left in the core by a cfg reset
-    wire request_start = host_request & ~cfg_request & ~cfg_ack & ~core_ack_synced;
+    // A new request starts only while the host still drives it, so the
+    // fields below are the host's, and only after the acknowledge of the
+    // last one has fallen, which also covers an access left in the core by
+    // a cfg reset.
+    wire request_start = reg_req & host_request & ~cfg_request & ~cfg_ack & ~core_ack_synced;
 
+    // The request stays up until the host lowers reg_req, so a core reset
+    // that clears a write after the core performed it sees the request
+    // again and performs the write again. Read data is taken on the first
+    // acknowledge only.
     always @(posedge cfg_clk) begin
         if (cfg_rst) begin
             host_request <= 1'b0;
@@ -70,17 +76,19 @@ module memc_regs (
             host_request <= reg_req;
             if (request_start)
                 cfg_request <= 1'b1;
-            if (cfg_request & core_ack_synced) begin
-                cfg_request <= 1'b0;
-                cfg_ack     <= 1'b1;
-                cfg_rdata   <= core_rdata;
+            if (cfg_request & core_ack_synced & ~cfg_ack) begin
+                cfg_ack   <= 1'b1;
+                cfg_rdata <= core_rdata;
             end
+            if (cfg_ack & ~host_request)
+                cfg_request <= 1'b0;
             if (cfg_ack & ~host_request & ~core_ack_synced)
                 cfg_ack <= 1'b0;
         end
     end
 
-    // access fields, held from the request until the core acknowledges
+    // access fields, taken from the ports in the cycle of request_start,
+    // while reg_req is still high, and held until the next request
     always @(posedge cfg_clk) begin
         if (request_start) begin
             cfg_write <= reg_write;
