@@ -270,7 +270,12 @@ Both clocks must run while a reset is held. From the third rising edge of
 behind it is in reset. Beats taken before that edge are lost, so the fetch
 engine restarts with the next frame pair. Either reset may be asserted
 alone or with the other. A register access in flight across a core reset
-waits and is performed and acknowledged once after it. The SRAM contents
+waits and is performed and acknowledged once after it. ``reg_ack`` can rise
+during a core reset that fell up to 3 ``cfg_clk`` cycles before it, and a
+write that the reset cleared is performed again only if ``reg_req`` is still
+high when ``core_rst_n`` rises. A write is lost if a core reset clears it
+and ``core_rst_n`` rises 2 or more ``cfg_clk`` cycles after ``reg_req``
+fell. The SRAM contents
 are not cleared. The pass-through runs on during either reset.
 
 6 Pass-through

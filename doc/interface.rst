@@ -207,10 +207,17 @@ read of STATUS as a frame pair ends               returns the value before or af
                                                   the core cycle of the access falls
 core reset during an access                       the access waits; it is performed (again, if it
                                                   was performed before the reset) after the reset
-                                                  ends, and acknowledged once
-core reset after ``reg_ack`` rose                 the write stays lost if the reset cleared its
-                                                  register; a host that needs the value writes
-                                                  it again after the reset
+                                                  ends, and acknowledged once; ``reg_ack`` can
+                                                  rise during a reset that fell up to 3
+                                                  ``cfg_clk`` cycles before it, and the write is
+                                                  then performed again only if ``reg_req`` is
+                                                  still high when ``core_rst_n`` rises
+core reset after ``reg_ack`` rose                 the write is performed again after the reset if
+                                                  ``reg_req`` is still high when ``core_rst_n``
+                                                  rises; it stays lost if the reset cleared its
+                                                  register and ``core_rst_n`` rises 2 or more
+                                                  ``cfg_clk`` cycles after ``reg_req`` fell, and
+                                                  a host that needs the value writes it again
 cfg reset during an access                        the access may or may not be performed; no
                                                   access is performed that the host did not
                                                   issue

@@ -455,9 +455,13 @@ The memories are not cleared.
 The register port is a four-phase level handshake on cfg_clk. The request
 crosses into core_clk as a level through a two-flop synchroniser, and the
 acknowledge returns the same way. The core performs the access on a rising
-synchronised request while it is out of reset. Read data is held stable in a
-core register while the acknowledge is high and captured on the cfg side
-when the acknowledge rises. The ports, the handshake, the register map and
+synchronised request while it is out of reset. The cfg side starts a request
+only while ``reg_req`` is high and takes the access fields in that cycle. It
+keeps the request high until the host lowers ``reg_req``, so a write that a
+core reset cleared after the core had performed it is performed again when
+the reset ends. Read data is held stable in a core register while the
+acknowledge is high and captured on the cfg side when the acknowledge first
+rises. The ports, the handshake, the register map and
 the outcome where requests meet are given in the Poteau-MEMC interface
 specification.
 
