@@ -264,19 +264,23 @@ cfg_rst_n     8 cfg_clk         clears the register-port handshake only, and lea
                                 the registers and the streams undisturbed
 ============  ================  =======================================================
 
-Both clocks must run while a reset is held. From the third rising edge of
-``core_clk`` after ``core_rst_n`` falls, ``fill_tready``, ``pix_tvalid`` and
-``vec_tvalid`` are low, and no port accepts a transfer while the logic
-behind it is in reset. Beats taken before that edge are lost, so the fetch
-engine restarts with the next frame pair. Either reset may be asserted
-alone or with the other. A register access in flight across a core reset
-waits and is performed and acknowledged once after it. ``reg_ack`` can rise
-during a core reset that fell up to 3 ``cfg_clk`` cycles before it, and a
-write that the reset cleared is performed again only if ``reg_req`` is still
-high when ``core_rst_n`` rises. A write is lost if a core reset clears it
-and ``core_rst_n`` rises 2 or more ``cfg_clk`` cycles after ``reg_req``
-fell. The SRAM contents
-are not cleared. The pass-through runs on during either reset.
+At power-up both resets are asserted, and ``core_rst_n`` is released no
+earlier than 3 ``cfg_clk`` and 4 ``core_clk`` cycles after ``cfg_rst_n``
+falls. Both clocks must run while a reset is held. ``cfg_clk`` may stop
+outside a reset, also during an access, which completes when it runs again.
+From the third rising edge of ``core_clk`` after ``core_rst_n`` falls,
+``fill_tready``, ``pix_tvalid`` and ``vec_tvalid`` are low, and no port
+accepts a transfer while the logic behind it is in reset. Beats taken before
+that edge are lost, so the fetch engine restarts with the next frame pair.
+After power-up, either reset may be asserted alone or with the other. A
+register access in flight across a core reset waits and is performed and
+acknowledged once after it. ``reg_ack`` can rise during a core reset that
+fell up to 3 ``cfg_clk`` cycles before it, and a write that the reset
+cleared is performed again only if ``reg_req`` is still high when
+``core_rst_n`` rises. A write is lost if a core reset clears it and
+``core_rst_n`` rises 2 or more ``cfg_clk`` cycles after ``reg_req`` fell.
+The SRAM contents are not cleared. The pass-through runs on during either
+reset.
 
 6 Pass-through
 ==============

@@ -75,9 +75,11 @@ Chains 0 to 15 run on ``core_clk`` and chain 16 on ``cfg_clk``.
 ---------------
 
 ``fill_*`` is AXI4-Stream without ``TKEEP``. A beat is transferred in a cycle
-with ``fill_tvalid`` and ``fill_tready`` both high. ``fill_tready`` comes from
-a register and stays low from the first cycle of the synchronised core
-reset until the reset has ended.
+with ``fill_tvalid`` and ``fill_tready`` both high. The fill port has a
+two-entry skid buffer, and ``fill_tready`` comes from a register. It is low
+from the third rising edge of ``core_clk`` after ``core_rst_n`` falls until
+the reset has ended, and high again within four ``core_clk`` cycles after
+``core_rst_n`` rises.
 
 The stream is positional: the use of each beat follows from its position in
 the frame pair, as the block specification's fill-stream section gives. A
@@ -97,7 +99,9 @@ beats inside a frame pair, because its valid is half of the global enable.
 each searched block, in search order (raster order, eye 0 first). The word
 is ``{1'b0, eye, sad[13:0], vy[7:0], vx[7:0]}``, with the vector in half-pel
 units in two's complement. ``vec_tlast`` is set on the word of the last block
-of each eye. A stall never repeats a word.
+of each eye. The word of a block is loaded at the enabled edge that ends
+cycle 44 of its search slot, and ``vec_tvalid`` is high in the cycle after
+that edge. A stall never repeats a word.
 
 3.3 Pixel stream
 ----------------
@@ -167,8 +171,9 @@ Address  Name        Type  Reset         Fields
 width_blocks must be a multiple of 4 from 32 to 320 and height_blocks lie
 from 2 to 180. Other values give undefined output but never stop the block.
 Bits outside the listed fields read 0 and ignore writes. STATUS bit 0 is set
-from the first beat of a frame pair to the end of its last slot, and the
-count advances at that end.
+by the enabled edge that consumes the first beat of a frame pair (slot cycle
+0 of the lead-in) and cleared by the enabled edge that ends its last slot,
+which also advances the count.
 
 (1.1) STATUS bit 1 (``size_invalid``) reads 0 while FRAME_SIZE holds a
 legal size, a width_blocks that is a multiple of 4 from 32 to 320 and a
@@ -220,7 +225,9 @@ core reset after ``reg_ack`` rose                 the write is performed again a
                                                   a host that needs the value writes it again
 cfg reset during an access                        the access may or may not be performed; no
                                                   access is performed that the host did not
-                                                  issue
+                                                  issue; a request that the host holds high
+                                                  through the reset is performed and
+                                                  acknowledged after it
 access issued in the first cycle after a reset    performed normally; after a cfg reset the
                                                   request waits until the acknowledge of an
                                                   earlier access has fallen
@@ -248,11 +255,14 @@ cfg_rst_n     8 cfg_clk       clears the register-port handshake; the registers 
                               the streams are undisturbed
 ============  ==============  =====================================================
 
-The clocks run during a reset. No port accepts a transfer while the logic
-behind it is in reset: the fill port is not ready, the pixel and vector
-ports are not valid, and a register access is not acknowledged. After
-``core_rst_n`` falls, ``fill_tready``, ``pix_tvalid`` and ``vec_tvalid`` are
-low from the third rising edge of ``core_clk`` on; beats taken before then
-are lost, so the fetch engine restarts with the next frame pair. The
-contents of ``vec_tdata`` and ``pix_tdata`` are undefined while their valid
-is low.
+At power-up both resets are asserted, and ``core_rst_n`` is released no
+earlier than 3 ``cfg_clk`` and 4 ``core_clk`` cycles after ``cfg_rst_n``
+falls. The clocks run during a reset. ``cfg_clk`` may stop outside a reset,
+also during an access, which completes when it runs again. No port accepts a
+transfer while the logic behind it is in reset: the fill port is not ready,
+the pixel and vector ports are not valid, and a register access is not
+acknowledged. After ``core_rst_n`` falls, ``fill_tready``, ``pix_tvalid``
+and ``vec_tvalid`` are low from the third rising edge of ``core_clk`` on;
+beats taken before then are lost, so the fetch engine restarts with the next
+frame pair. The contents of ``vec_tdata`` and ``pix_tdata`` are undefined
+while their valid is low.

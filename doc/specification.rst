@@ -323,8 +323,8 @@ main         0 to 11, 40..44  RGB beats (section 4.5)
 
 A block beat holds four rows of 8 pixels, row r in bits 64r+63:64r, pixel i
 of the row in bits 8i+7:8i. The candidate beat holds the two temporal
-candidates of its block in bits 31:0. Block and candidate beats of slots
-that search no next block are ignored.
+candidates of its block in bits 31:0, and bits 255:32 are ignored. Block and
+candidate beats of slots that search no next block are ignored.
 
 4.4 Luma window fill
 --------------------
@@ -387,10 +387,11 @@ sequence ends with the last group of eye 1.
 
 Beats at q = 0 to 11 are written at cycles 1 to 12 of the same slot, and
 beats at q = 40 to 44 wait in a write buffer of four entries and are written
-at cycles 0 to 2 of the next slot, so a group is readable from the slot
-after its last beat (from the same slot if that beat is at q <= 11). The
-reference model checks for every allowed width that no read comes before
-its group.
+at cycles 0 to 2 of the next slot, so a line is readable in each colour
+from the cycle after its beat is written, and a read may use the first
+lines of a group before its last beat arrives. The reference model checks
+for every allowed width that each read finds its line written, in each
+colour, and not yet overwritten.
 
 5 Clocks, resets and enable
 ===========================
@@ -444,10 +445,13 @@ cfg_rst_n     8 cfg_clk          clears the register-port handshake; processing 
                                  no request to the core until the acknowledge reads 0.
 ============  =================  =========================================================
 
+At power-up both resets are asserted, and core_rst_n is released no earlier
+than 3 cfg_clk and 4 core_clk cycles after cfg_rst_n falls, because the cfg
+side's flops can come up holding a request that only the cfg reset clears.
 The core minimum covers the two-flop synchroniser (2 cycles), the clock-gate
 latch (1), the clear (1) and margin for the register port's synchronised
-acknowledge to fall. The cfg minimum covers its synchroniser and the clear.
-The memories are not cleared.
+acknowledge to fall during an access. The cfg minimum covers its
+synchroniser and the clear. The memories are not cleared.
 
 5.4 Register port
 -----------------
