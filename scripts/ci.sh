@@ -93,6 +93,9 @@ start bench_assert "bench with assertions" scripts/run_bench_assert.sh $out/benc
 # Four-state simulation: no control output unknown after reset
 start xcheck "four-state reset simulation" env XCHECK_WORK=$out/xcheck scripts/xcheck_sim.sh
 
+# Resets swept across register accesses, both grades and lane counts
+start reg_port "register-port reset sweeps" env REG_PORT_WORK=$out/reg_port scripts/run_reg_port_bench.sh
+
 # ======================================================================
 # Flow through global placement
 # ======================================================================
@@ -143,6 +146,7 @@ fi
 verdict model
 verdict bench_assert
 verdict xcheck
+verdict reg_port
 verdict signoff_function
 verdict signoff_function_fast
 trap - EXIT
