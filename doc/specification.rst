@@ -966,10 +966,12 @@ folder.
 13.9 RTL freeze
 ---------------
 
-(2.0) The RTL of release 2.0 is frozen at the ``rtl/`` of commit caa8fba,
-which the first full pass (runs r29 and r30) implemented and both levels
-signed off, with SIGNOFF FAIL on the clock slew of 20 register pins as
-their only failed check. The outline frozen with it is the die of
+(2.0) The RTL of release 2.0 is frozen at the ``rtl/`` of commit da11619.
+It differs from the first freeze, the ``rtl/`` of commit caa8fba, only in
+the register-port handshake (section 5.4), which two reset cases of the
+interface specification, section 4.3, failed (``bench/reg_port_tb.sv``).
+The first full pass (runs r29 and r30) implemented caa8fba, and run r32
+implements da11619. The outline frozen with the RTL is the die of
 263.088 x 187.920 um (49,439 um2), a core of 258.768 x 183.600 um at 53.2%
 starting utilisation (section 13.7). A later RTL change needs a reason
 from a timing or layout report, a review finding or a failing test, and

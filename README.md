@@ -122,8 +122,15 @@ table gives r30's.
   of the slot positions and frame size.
 * Every SRAM macro asserts that it is never read and written on the same
   edge.
+* The register port keeps its request up until the host lowers
+  `reg_req`, so a write that a core reset clears after the core performed
+  it is performed again, and starts a request only while `reg_req` is
+  high, so a cfg reset can no longer take another access's fields
+  (interface specification, section 4.3; `bench/reg_port_tb.sv`).
 * The 1.1 ECO stage, patch and sign-off level left the head. The route of
-  changed nets (`eco/eco_route_nets.tcl`) stays for a later ECO.
+  changed nets (`eco/eco_route_*`) stays in the tree for a later ECO. It
+  ran at commit 2c44b98 (release 1.1), and neither the head's build nor
+  CI uses it.
 
 
 ## Release 1.1
@@ -317,13 +324,14 @@ or weaknesses found in the runs.
 |---|---|
 | `doc/` | specification, interface specification, design review, integration datasheet, release notes |
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | top-level testbench, SRAM and clock-gate models |
+| `tb/` | top-level testbench, SRAM and clock-gate models (locked) |
+| `bench/` | benches outside the locked one: register-port reset sweeps |
 | `model/` | Python reference model, case generator and schedule check |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `constraints/` | SDC by mode and grade (`func.sdc` at 1.0625 GHz, `func_fast.sdc` at 1.2 GHz, `shift.sdc`) |
 | `flow/` | ORFS synthesis settings and the Tcl stages after it |
 | `scripts/` | flow stage driver, CI recipe, view and own checks |
-| `eco/` | route of changed nets on a routed database, for ECOs |
+| `eco/` | route of changed nets on a routed database, run by the 1.1 ECO at 2c44b98 and used by neither the head's build nor CI |
 | `signoff/` | sign-off configuration of both grades and their limits; the open items are in `tb/pending` |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 
@@ -346,7 +354,8 @@ It checks the reference model, runs `signoff run signoff/poteau_memc.toml
 --only lock,design,bench,coverage,mutants` and `signoff run
 signoff/poteau_memc_fast.toml --only lock,design,bench`, repeats the bench
 with the RTL's assertions on at both periods (the sign-off bench builds
-without them), runs the four-state reset simulation, takes the flow through
+without them), runs the four-state reset simulation and the register-port
+reset sweeps, takes the flow through
 a quick global placement, runs `signoff run --early` of both levels on the
 placed database and holds it to the floorplan, scan and fence targets. The
 quick placement (`GPL_MODE=quick`) leaves out the placer's timing-driven and
@@ -377,6 +386,7 @@ Other targets are listed below.
 | `make signoff` | the 2.0 layout to its views, then `signoff run signoff/poteau_memc.toml --record` beside the own checks (scan shift on the final netlist with its self-test, four-state reset simulation, utilisation and SLVT share, clock skew and SRAM lead per corner), then `signoff run signoff/poteau_memc_fast.toml --record`; summary in `build/signoff_own/summary.txt` |
 | `python3 model/make_cases.py --out tests/cases` | regenerate the cases from the model |
 | `scripts/run_bench_assert.sh` | the twelve bench runs with the RTL's assertions on, at both grades' periods |
+| `scripts/run_reg_port_bench.sh [FILE]` | core and cfg resets swept across register accesses (`bench/reg_port_tb.sv`) at both periods with 4 and 8 lanes; FILE replaces `rtl/memc_regs.v` |
 | `scripts/report_utilisation.sh DB`, `scripts/check_floorplan.sh DB` | utilisation and SLVT share, floorplan and scan targets |
 | `python3 scripts/fit_layer_rc.py --def DEF --spef SPEF --run RUN --out FILE` | capacitance and resistance per um of each routing layer and resistance of each via, fitted to a routed layout's extraction, written as `set_layer_rc` commands |
 | `python3 scripts/report_band.py --def DEF [--sta STA.tsv] [--run RUN] [--out FILE]` | the pass-through band on a routed DEF: routed length per layer of the 528 stage-to-stage paths and its share inside the band, track length and use in the band on M2, M4 and M6 by those nets and by all others, and with a sign-off run's `timing/func/SS/sta.tsv` the setup and hold slack of the stage 2 data pins; fails on a DEF without routed wires |
