@@ -75,8 +75,12 @@ are the plusargs of the top-level testbench (``+test=NAME``).
      - serious
      - Level request and acknowledge; the core acts on a rising synchronised
        request only out of reset; after a cfg reset no request is raised
-       until the acknowledge reads 0 (section 5.4).
-     - ``reset_core``, ``reset_cfg``, ``reset_both``, ``reset_xfer``.
+       until the acknowledge reads 0 (section 5.4). (2.0) The request stays
+       up until the host lowers ``reg_req``, and starts only while
+       ``reg_req`` is high.
+     - ``reset_core``, ``reset_cfg``, ``reset_both``, ``reset_xfer``; (2.0)
+       the sweeps ``core_reset_write`` and ``cfg_reset_read`` of
+       ``bench/reg_port_tb.sv`` at both periods with 4 and 8 lanes.
    * - R7
      - Stacking the luma row, a lane strip and the RGB row in 160 um left
        about 15 um for lanes that need about 4,650 um2, and 1,300 broadcast
