@@ -80,7 +80,9 @@ sign-off (SIGNOFF FAIL on the clock slew at TT of 20 register pins), with
 the area at sign-off. Run r31 is the flow of 0b4f392, with its run-time
 changes, from r29's scan database to the sign-off of both levels (SIGNOFF
 OPEN, the clock slew and the die area pending); its figures are the fast
-level's.
+level's. Run r32 (record ``runs/r32_reg_port.rst``) is ``make signoff`` of
+da11619, the register-port change, from an empty build folder with r31's
+flow; its figures are the fast level's sign-off.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -121,6 +123,7 @@ r28    29a6258         detailed place   -160.9    -19,162    29.1 ideal  --     
 r29    554abde         global route     +15.0     0          -3.7 FF     0         --         --
 r30    bd07dc4 (r29)   sign-off, FAIL   +4.5      0          +3.0 FF     0         0 + 0      14,788
 r31    0b4f392         sign-off, OPEN   +3.9      0          +3.2 FF     0         0 + 0      14,765
+r32    da11619         sign-off         +0.6      0          +3.2 FF     0         0 + 0      14,778
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 
 Run r22

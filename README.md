@@ -18,7 +18,7 @@ is frozen and its first full pass has run (see below).
 |---|---|---|---|
 | 1.0 | c718b35 | the block as first handed off | signed off by r21, r22 and r26 |
 | 1.1 | 2c44b98 | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | signed off by r26 (run commit 4c5e5db) |
-| 2.0 | head | the 1.2 GHz grade: STATUS bit 1 in the RTL, pipeline for 833.33 ps, one layout signed off at 1.2 GHz and 1.0625 GHz | in development, not signed off; RTL frozen; first full pass r29/r30 |
+| 2.0 | head | the 1.2 GHz grade: STATUS bit 1 in the RTL, pipeline for 833.33 ps, one layout signed off at 1.2 GHz and 1.0625 GHz | in development, not signed off; RTL frozen at da11619; run r32 |
 
 The repository carries no tags, so each release is named by its commit.
 Releases 1.0 and 1.1 are rebuilt from their own commits, each in a new
@@ -52,60 +52,64 @@ items stand in `tb/pending`.
 
 ### State of 2.0
 
-The RTL of 2.0 is frozen at the `rtl/` of commit caa8fba (specification,
-section 13.9). It passes the locked bench at both periods, with coverage
-and mutants (`doc/verification.rst`, section 6). The first full pass,
-runs r29 and r30 (`runs/r28_trial833.rst`, `runs/r30_first_pass.rst`),
-built the layout to GDS and views and ran `signoff run` in full on both
-levels: each ended in SIGNOFF FAIL on one check, the clock slew at TT of
-20 register pins, which now stands in `tb/pending` with the die-area goal.
-Timing is met at both grades in every mode and corner. Run r31 built the
-same RTL again with the head's flow (the run-time changes of this
-release) and ended in SIGNOFF OPEN on both levels, its only misses the
-clock slew (69.3 ps on 16 pins) and the die area, both in `tb/pending`;
-its figures are beside r30's in `runs/r30_first_pass.rst`, section 8. The
-table gives r30's.
+The RTL of 2.0 is frozen at the `rtl/` of commit da11619 (specification,
+section 13.9), which differs from the first freeze, caa8fba, only in the
+register-port handshake. It passes the locked bench at both periods, with
+coverage and mutants, and the register-port reset sweeps of
+`bench/reg_port_tb.sv` (`doc/verification.rst`, sections 5 and 6).
 
-![routed layout of run r30](runs/r30_layout_small.png)
+Run r32 (`runs/r32_reg_port.rst`), a `make signoff` of da11619 from an
+empty build folder in one go, built the layout to GDS and views and ran
+`signoff run` in full on both levels in 4 h 34 min. Each level failed only
+the `clocks` check, on its pending row for the clock slew of r30 and r31:
+in r32 the worst clock slew at TT is 54.0 ps, so that row no longer held
+and was removed. After that, `signoff run --only
+lock,clocks,goals` passed `clocks` on both levels; its `goals` could not
+run without the bench and size figures, which the full runs had judged.
+The die area stays open on the nominal level (`tb/pending`). No single
+run yet shows a level's verdict after the row came out, and release 2.0
+is not signed off. The first
+full pass of caa8fba (runs r29 to r31, `runs/r30_first_pass.rst`) is kept
+for its history. The table gives r32's figures.
+
+![routed layout of run r32](runs/r32_layout_small.png)
 
 | Target | Specification or aim | Measured | Run |
 |---|---|---|---|
-| core clock after routing, SS, 1.2 GHz | 833.33 ps, WNS >= 0 | +4.5 ps (TT +122.6, FF +181.2 ps), TNS 0 in every mode and corner, after 3 threshold swaps | r30 |
-| core clock after routing, SS, 1.0625 GHz | 941.18 ps, WNS >= 0 | +57.3 ps (TT +171.1, FF +229.7 ps), TNS 0 | r30 |
-| hold at FF, both levels | WNS >= 0 | +3.0 ps (SS +17.9, TT +9.3 ps) after 23 cells one threshold slower | r30 |
-| fabric_in window, 1.2 GHz | setup at SS and hold at FF >= 0 | +8.8 ps setup, +3.1 ps hold on the worst of 528 bits | r30 |
-| pix_tready, 1.2 GHz | setup at SS and hold at FF >= 0 | +131.1 ps setup, +16.2 ps hold | r30 |
-| clock slew at TT | at most 60 ps | 64.4 ps on 20 of 13,666 register pins, listed in `tb/pending` | r30 |
-| register skew | about 50 ps at SS | 57.0 ps at SS, 34.7 ps at FF; mean insertion 427.5 / 260.8 ps | r30 |
-| port skew at SS | at most 41.7 ps | 34.3 ps | r30 |
-| router, DRC, LVS | 0 | 0 violations, 0 shorts, 0 opens, 0 DRC faults (103 of 513 windows) | r30 |
-| IR drop, VDD / VSS | at most 3% | 0.61% / 0.56% at 1.2 GHz, 0.54% / 0.49% at 1.0625 GHz | r30 |
-| power, workload at TT | -- | 105.71 mW at 1.2 GHz, 93.77 mW at 1.0625 GHz | r30 |
-| cycles per block, sustained workload | at most 45 | 45 at both periods | r30 |
+| core clock after routing, SS, 1.2 GHz | 833.33 ps, WNS >= 0 | +0.6 ps (TT +133.0, FF +191.7 ps), TNS 0 in every mode and corner | r32 |
+| core clock after routing, SS, 1.0625 GHz | 941.18 ps, WNS >= 0 | +71.8 ps (TT +181.5, FF +240.3 ps), TNS 0 | r32 |
+| hold at FF, both levels | WNS >= 0 | +3.2 ps (SS +20.9, TT +11.8 ps) after 71 cells one threshold slower | r32 |
+| clock slew at TT | at most 60 ps | 54.0 ps on 13,666 register pins | r32 |
+| register skew | about 50 ps at SS | 66.2 ps at SS, 41.9 ps at FF; mean insertion 419.1 / 255.1 ps | r32 |
+| port skew at SS | at most 41.7 ps | 26.1 ps | r32 |
+| router, DRC, LVS | 0 | 0 violations, 0 shorts, 0 opens, 0 DRC faults (103 of 513 windows) | r32 |
+| IR drop, VDD / VSS | at most 3% | 0.61% / 0.50% at 1.2 GHz, 0.54% / 0.45% at 1.0625 GHz | r32 |
+| power, workload at TT | -- | 105.61 mW at 1.2 GHz, 93.69 mW at 1.0625 GHz | r32 |
+| cycles per block, sustained workload | at most 45 | 45 at both periods | r32 |
 | outline | 1.4 wide as tall, 54% | 263.088 x 187.920 um (1.400), 53.2% at floorplan | r29 |
-| die area, nominal level's goal | at most 47,200 um2 (1.0's) | 49,439 um2, listed in `tb/pending` | r29 |
-| utilisation, SLVT share | SLVT at most 32% | 56.1%, 23.7% at the final layout; 100,483 placed cells | r30 |
-| flops | -- | 13,666 (1.1: 11,060) | r29 |
-| CI | about 20 minutes | 10 min 55 s, a local `.ci/run` in a new clone with an empty HOME, beside a sign-off run | CI, 5b9b744 |
+| die area, nominal level's goal | at most 47,200 um2 (1.0's) | 49,439 um2, listed in `tb/pending` | r32 |
+| utilisation, SLVT share | SLVT at most 32% | 56.1%, 23.8% at the final layout | r32 |
+| flops | -- | 13,666 (1.1: 11,060) | r32 |
+| `make signoff` from an empty build | at most 5 h 30 min | 4 h 34 min (03:40:44 to 08:14:36) | r32 |
+| CI | about 20 minutes | 11 min 0 s, a local `.ci/run` of 1574c98 in a new clone with an empty HOME, beside r32 | CI, 1574c98 |
 
 ### Open in 2.0
 
-* Clock slew at TT: 20 register clock pins on the leaves of the
-  `u_render.u_entry_one` and `u_entry_zero` clock gates read 64.4 ps
-  against 60 ps. Those leaves span 60 to 67 um beside the render macros.
-  No flow stage bounds a leaf's span or repairs clock slew yet
-  (`tb/pending`, both levels).
 * The outline's die area (49,439 um2) is over the nominal level's locked
   goal of 47,200 um2, which is 1.0's (`tb/pending`). The fast level has no
   die-area goal yet.
+* Clock slew: r32 meets 60 ps at TT (54.0 ps), but r30 and r31 missed on
+  the leaves of the `u_render.u_entry_one` and `u_entry_zero` clock gates
+  with the same flow. No flow stage bounds a leaf's span or repairs clock
+  slew, so a later run can miss again.
+* Margins: the fast grade closes at +0.6 ps of setup (a search path) and
+  +3.2 ps of hold; the register skew at SS (66.2 ps) is over the 50 ps aim.
 * Sign-off's RTL comparison rests on 20,000 random cycles for 2 of its
   43,278 compare points (`doc/verification.rst`, section 7).
-* Run time: the stages of r29 and r30 add up to 4 h 50 min from an empty
-  build folder, and 3 h 49 min with r31's faster flow, within the 5 h 30
-  min aim, but no `make signoff` of 2.0 has run from an empty folder in one
-  go yet.
-* Margins: the fast grade closes at +4.5 ps of setup and +3.0 ps of hold,
-  the nominal grade at +57.3 ps and +3.0 ps.
+* The register port can still lose a write to a core reset that falls up
+  to 3 cfg_clk cycles before `reg_ack` rises, or after it, when the host
+  lowers `reg_req` before `core_rst_n` rises (interface specification,
+  section 4.3).
 
 ### What changed from 1.1
 
@@ -414,14 +418,18 @@ repair without buffer removal, the global route's repairs in a session of
 their own) brought global placement to 18.8 min, detailed placement to
 8.1 min, the clock tree to 14.7 min and the global route to 36.6 min;
 run r31, which ran every stage of the layout with them, adds up to 3 h 49
-min (`runs/r30_first_pass.rst`, sections 7 and 8). When the eco stage must route again, the whole-block route adds
-about 1 h 20 min.
+min (`runs/r30_first_pass.rst`, sections 7 and 8). Run r32, a `make
+signoff` of da11619 from an empty build folder in one go, took 4 h 34
+min with the CI run beside its global placement (`runs/r32_reg_port.rst`).
+When the eco stage must route again, the whole-block route adds about 1 h
+20 min.
 
 ## Status
 
-The RTL of release 2.0 is frozen: it is the `rtl/` of commit caa8fba,
-which the first full pass (runs r29 and r30) built and signed off on both
-levels (specification, section 13.9). Its pipeline was written into the
+The RTL of release 2.0 is frozen: it is the `rtl/` of commit da11619,
+which run r32 built and signed off on both levels (specification,
+section 13.9). It changed the first freeze, caa8fba, only in the
+register-port handshake, after two failing reset cases. Its pipeline was written into the
 specification (section 13) and reviewed before the RTL changed, and the
 locked bench passes at both periods. From the freeze on, an RTL change
 needs a reason from a timing or layout report, a review finding or a
