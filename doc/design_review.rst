@@ -849,7 +849,7 @@ on the multiple of 4 alone, and whether the lower bounds are included was
 not said. The text now names the legal size and includes all four bounds.
 The statement that a read in the core cycle after a FRAME_SIZE write
 returns the new bit cannot be seen at the ports, since the earliest read
-after a write is performed about 40 core cycles later, so the text gives
+after a write is performed more than 40 core cycles later, so the text gives
 that figure too, and a flag that lags FRAME_SIZE by fewer cycles is listed
 as a weakness of the bench (``doc/verification.rst``).
 

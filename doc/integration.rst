@@ -276,7 +276,7 @@ After power-up, either reset may be asserted alone or with the other. A
 register access in flight across a core reset waits and is performed and
 acknowledged once after it. ``reg_ack`` can rise during a core reset that
 fell up to 3 ``cfg_clk`` cycles before it, and a write that the reset
-cleared is performed again only if ``reg_req`` is still high when
+cleared is performed again if ``reg_req`` is still high when
 ``core_rst_n`` rises. A write is lost if a core reset clears it and
 ``core_rst_n`` rises 2 or more ``cfg_clk`` cycles after ``reg_req`` fell.
 The SRAM contents are not cleared. The pass-through runs on during either

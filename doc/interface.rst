@@ -187,7 +187,7 @@ the new value. Because the next access starts only after ``reg_ack`` of the
 write has risen and fallen, a STATUS read issued after a FRAME_SIZE write
 returns the bit of the value that FRAME_SIZE then holds: the value written,
 unless a later write or a core reset came between them (section 4.3). The
-earliest such read is performed about 40 core cycles after the write.
+earliest such read is performed more than 40 core cycles after the write.
 
 4.3 Requests that meet
 ----------------------
@@ -214,9 +214,8 @@ core reset during an access                       the access waits; it is perfor
                                                   was performed before the reset) after the reset
                                                   ends, and acknowledged once; ``reg_ack`` can
                                                   rise during a reset that fell up to 3
-                                                  ``cfg_clk`` cycles before it, and the write is
-                                                  then performed again only if ``reg_req`` is
-                                                  still high when ``core_rst_n`` rises
+                                                  ``cfg_clk`` cycles before it, and the write
+                                                  then has the outcome of the next row
 core reset after ``reg_ack`` rose                 the write is performed again after the reset if
                                                   ``reg_req`` is still high when ``core_rst_n``
                                                   rises; it stays lost if the reset cleared its

@@ -439,7 +439,8 @@ core_rst_n    16 core_clk        clears the slot counters, skid buffers, pipelin
                                  registers; ``fill_tready``, ``pix_tvalid`` and
                                  ``vec_tvalid`` stay low; the block then waits for
                                  ``fill_tuser``. An access in flight waits and is performed
-                                 and acknowledged after the reset.
+                                 and acknowledged after the reset, as the interface
+                                 specification gives in section 4.3.
 cfg_rst_n     8 cfg_clk          clears the register-port handshake; processing and the
                                  register values are undisturbed. After it the port raises
                                  no request to the core until the acknowledge reads 0.
@@ -463,7 +464,7 @@ synchronised request while it is out of reset. The cfg side starts a request
 only while ``reg_req`` is high and takes the access fields in that cycle. It
 keeps the request high until the host lowers ``reg_req``, so a write that a
 core reset cleared after the core had performed it is performed again when
-the reset ends. Read data is held stable in a core register while the
+the reset ends if ``reg_req`` is still high. Read data is held stable in a core register while the
 acknowledge is high and captured on the cfg side when the acknowledge first
 rises. The ports, the handshake, the register map and
 the outcome where requests meet are given in the Poteau-MEMC interface

@@ -128,7 +128,8 @@ for its history. The table gives r32's figures.
   edge.
 * The register port keeps its request up until the host lowers
   `reg_req`, so a write that a core reset clears after the core performed
-  it is performed again, and starts a request only while `reg_req` is
+  it is performed again if `reg_req` is still high when the reset ends,
+  and starts a request only while `reg_req` is
   high, so a cfg reset can no longer take another access's fields
   (interface specification, section 4.3; `bench/reg_port_tb.sv`).
 * The 1.1 ECO stage, patch and sign-off level left the head. The route of
