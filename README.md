@@ -106,10 +106,10 @@ for its history. The table gives r32's figures.
   +3.2 ps of hold; the register skew at SS (66.2 ps) is over the 50 ps aim.
 * Sign-off's RTL comparison rests on 20,000 random cycles for 2 of its
   43,278 compare points (`doc/verification.rst`, section 7).
-* The register port can still lose a write to a core reset that falls up
-  to 3 cfg_clk cycles before `reg_ack` rises, or after it, when the host
-  lowers `reg_req` before `core_rst_n` rises (interface specification,
-  section 4.3).
+* The register port loses a write that a core reset clears when
+  `core_rst_n` rises 2 or more cfg_clk cycles after the host lowered
+  `reg_req`, and may lose it when the reset ends sooner after that
+  (interface specification, section 4.3).
 
 ### What changed from 1.1
 
