@@ -110,7 +110,8 @@ area open under its row, the fast level's goal met). No single run shows
 each level's verdict after the change, so a whole ``signoff run`` of both
 levels is still to be made. From sections 3 and 4, it should give
 SIGNOFF PASS for ``poteau_memc_fast`` and SIGNOFF OPEN, on the die area,
-for ``poteau_memc``.
+for ``poteau_memc``. Run r33 (``runs/r33_signoff.rst``) made that run
+and gave those verdicts.
 
 5 Notes
 =======

@@ -82,7 +82,12 @@ changes, from r29's scan database to the sign-off of both levels (SIGNOFF
 OPEN, the clock slew and the die area pending); its figures are the fast
 level's. Run r32 (record ``runs/r32_reg_port.rst``) is ``make signoff`` of
 da11619, the register-port change, from an empty build folder with r31's
-flow; its figures are the fast level's sign-off.
+flow; its figures are the fast level's sign-off. Run r33 (record
+``runs/r33_signoff.rst``) is ``make signoff`` at 9178705 on r32's build,
+which rebuilt nothing and ran a whole sign-off of each level with the
+clock-slew rows gone from ``tb/pending``: SIGNOFF PASS at 1.2 GHz, and
+SIGNOFF OPEN at 1.0625 GHz on the die area; its figures are the fast
+level's, equal to r32's.
 
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 Run    Commit          Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC count  Area um2
@@ -124,6 +129,8 @@ r29    554abde         global route     +15.0     0          -3.7 FF     0      
 r30    bd07dc4 (r29)   sign-off, FAIL   +4.5      0          +3.0 FF     0         0 + 0      14,788
 r31    0b4f392         sign-off, OPEN   +3.9      0          +3.2 FF     0         0 + 0      14,765
 r32    da11619         sign-off         +0.6      0          +3.2 FF     0         0 + 0      14,778
+r33    9178705 (r32)   sign-off, PASS   +0.6      0          +3.2 FF     0         0 + 0      14,778
+                       fast, OPEN nom.
 =====  ==============  ===============  ========  =========  ==========  ========  =========  =========
 
 Run r22

@@ -18,7 +18,7 @@ is frozen and its first full pass has run (see below).
 |---|---|---|---|
 | 1.0 | c718b35 | the block as first handed off | signed off by r21, r22 and r26 |
 | 1.1 | 2c44b98 | STATUS bit 1 (`size_invalid`), made as a functional ECO on 1.0's routed database | signed off by r26 (run commit 4c5e5db) |
-| 2.0 | head | the 1.2 GHz grade: STATUS bit 1 in the RTL, pipeline for 833.33 ps, one layout signed off at 1.2 GHz and 1.0625 GHz | in development, not signed off; RTL frozen at da11619; run r32 |
+| 2.0 | head | the 1.2 GHz grade: STATUS bit 1 in the RTL, pipeline for 833.33 ps, one layout signed off at 1.2 GHz and 1.0625 GHz | in development, not signed off; RTL frozen at da11619; layout r32: SIGNOFF PASS at 1.2 GHz, OPEN (die area) at 1.0625 GHz (r33) |
 
 The repository carries no tags, so each release is named by its commit.
 Releases 1.0 and 1.1 are rebuilt from their own commits, each in a new
@@ -59,18 +59,19 @@ coverage and mutants, and the register-port reset sweeps of
 `bench/reg_port_tb.sv` (`doc/verification.rst`, sections 5 and 6).
 
 Run r32 (`runs/r32_reg_port.rst`), a `make signoff` of da11619 from an
-empty build folder in one go, built the layout to GDS and views and ran
-`signoff run` in full on both levels in 4 h 34 min. Each level failed only
-the `clocks` check, on its pending row for the clock slew of r30 and r31:
-in r32 the worst clock slew at TT is 54.0 ps, so that row no longer held
-and was removed. After that, `signoff run --only
-lock,clocks,goals` passed `clocks` on both levels; its `goals` could not
-run without the bench and size figures, which the full runs had judged.
-The die area stays open on the nominal level (`tb/pending`). No single
-run yet shows a level's verdict after the row came out, and release 2.0
-is not signed off. The first
-full pass of caa8fba (runs r29 to r31, `runs/r30_first_pass.rst`) is kept
-for its history. The table gives r32's figures.
+empty build folder in one go, built its layout to GDS and views in 4 h 34
+min. Run r33 (`runs/r33_signoff.rst`) is a whole `signoff run` of each
+level on that layout, with the `tb/pending` of this tree:
+
+| Level | Verdict (r33) |
+|---|---|
+| `poteau_memc_fast` (1.2 GHz) | SIGNOFF PASS, 28 passed |
+| `poteau_memc` (1.0625 GHz) | SIGNOFF OPEN, 27 passed; open: goals (die area 49,439 um2 against 47,200, `tb/pending`) |
+
+Release 2.0 is not signed off: its nominal level is open on the die area.
+The first full pass of caa8fba (runs r29 to r31, `runs/r30_first_pass.rst`)
+is kept for its history. The table gives r32's figures; r33's sign-off
+of the same layout measured the same figures.
 
 ![routed layout of run r32](runs/r32_layout_small.png)
 
@@ -422,16 +423,19 @@ run r31, which ran every stage of the layout with them, adds up to 3 h 49
 min (`runs/r30_first_pass.rst`, sections 7 and 8). Run r32, a `make
 signoff` of da11619 from an empty build folder in one go, took 4 h 34
 min with the CI run beside its global placement (`runs/r32_reg_port.rst`).
+On a built layout, `make signoff` finds every stage up to date and signs
+off both levels in about 64 min (run r33).
 When the eco stage must route again, the whole-block route adds about 1 h
 20 min.
 
 ## Status
 
 The RTL of release 2.0 is frozen: it is the `rtl/` of commit da11619,
-which run r32 built and signed off on both levels (specification,
-section 13.9). It changed the first freeze, caa8fba, only in the
-register-port handshake, after two failing reset cases. Its pipeline was written into the
-specification (section 13) and reviewed before the RTL changed, and the
+whose layout (run r32) passes sign-off at 1.2 GHz and is open at
+1.0625 GHz on the die area alone (run r33; specification, section 13.9).
+It changed the first freeze, caa8fba, only in the register-port
+handshake, after two failing reset cases. Its pipeline was written into
+the specification (section 13) and reviewed before the RTL changed, and the
 locked bench passes at both periods. From the freeze on, an RTL change
 needs a reason from a timing or layout report, a review finding or a
 failing test, and is recorded in the run table. The RTL of release 1.0 is
